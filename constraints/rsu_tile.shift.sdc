@@ -1,0 +1,30 @@
+# Lane tile, scan shift (ps, fF)
+
+# Core clock at 200 MHz
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold the scan enable high: every scan flop shifts from its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set core_inputs [all_inputs -no_clocks]
+set core_outputs [all_outputs]
+
+set_input_delay {*}$outside -max 2000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 2000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
