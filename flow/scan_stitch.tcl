@@ -1,0 +1,144 @@
+# Scan stitch by location
+
+source flow/common.tcl
+load_stage 4_global_place
+read_constraints
+set_layers
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDefUnits])}]
+set band_height [expr {round($scan_band_um * $units)}]
+
+# Order flops in a serpentine of horizontal bands, south to north
+proc serpentine {flops} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $::band_height}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along [$inst getName] $inst]
+    }
+    set ordered [lsort -integer -index 1 [lsort -index 2 $keyed]]
+    lmap item [lsort -integer -index 0 $ordered] { lindex $item 3 }
+}
+
+proc net_of_port {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Remove what only drove a net that lost its loads, such as the tie cells of the scan outputs in the RTL
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]]} return
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set live 0
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+                set live 1
+            }
+        }
+        if {$live} continue
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend inputs [$other getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_driver $input
+    }
+}
+
+# Drive a scan output from the last flop of its chain, in place of the constant of the RTL
+proc drive_port {name net} {
+    set bterm [$::block findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    if {$old ne "NULL"} {
+        remove_dead_driver $old
+    }
+    $bterm connect $net
+}
+
+# Group the scan flops by the clock that reaches them
+set chains_of_clock {}
+foreach entry $scan_chains {
+    lassign $entry clock port_bit
+    dict lappend chains_of_clock $clock $port_bit
+}
+set stitched 0
+set lengths {}
+dict for {clock bits} $chains_of_clock {
+    set flops {}
+    foreach inst [get_cells [all_registers -clock $clock -edge_triggered]] {
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {[string match SDFH* [[$db_inst getMaster] getName]]} {
+            lappend flops $db_inst
+        }
+    }
+    set ordered [serpentine $flops]
+    set count [llength $ordered]
+    set chains [llength $bits]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set members [lrange $ordered $first $last]
+
+        # Keep a synchronizer's first stage off the end of a chain
+        set tail [lindex $members end]
+        if {[string match *sync_stage1* [$tail getName]]} {
+            for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
+                if {![string match *sync_stage1* [[lindex $members $i] getName]]} break
+            }
+            set swap [lindex $members $i]
+            lset members $i $tail
+            lset members end $swap
+        }
+
+        set bit [lindex $bits $chain]
+        set previous [net_of_port "scan_in\[$bit\]"]
+        foreach inst $members {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        drive_port "scan_out\[$bit\]" $previous
+        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+        lappend lengths [llength $members]
+        incr stitched [llength $members]
+    }
+}
+
+# Stop on a scan flop left out of every chain
+set open {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+        lappend open [$inst getName]
+    }
+}
+if {[llength $open]} {
+    error "scan stitch: [llength $open] scan flops are on no chain, such as [lindex $open 0]"
+}
+check_constraints $build/5_scan_stitch.check_setup.rpt
+puts "stitched $stitched flops into [llength $lengths] chains of [join $lengths {, }]"
+save_stage 5_scan_stitch
+write_verilog $build/5_scan_stitch.v
