@@ -1,0 +1,79 @@
+{
+  "top": "rsu_tile",
+  "files": [
+    "rtl/rsu_pkg.sv",
+    "rtl/rsu_clock_gate.sv",
+    "rtl/rsu_delay.sv",
+    "rtl/rsu_int_alu.sv",
+    "rtl/rsu_fp_align.sv",
+    "rtl/rsu_fp_order.sv",
+    "rtl/rsu_fp_round.sv",
+    "rtl/rsu_fp_sum.sv",
+    "rtl/rsu_node.sv",
+    "rtl/rsu_totals.sv",
+    "rtl/rsu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "colugo_rsu_tb",
+    "files": [
+      "rtl/colugo_rsu.sv",
+      "rtl/rsu_carry_unit.sv",
+      "rtl/rsu_ready_copy.sv",
+      "rtl/rsu_reset_sync.sv",
+      "rtl/rsu_result.sv",
+      "rtl/rsu_ring_clear_crossing.sv",
+      "rtl/rsu_ring_handshake.sv",
+      "rtl/rsu_ring_node.sv",
+      "rtl/rsu_sequencer.sv",
+      "rtl/rsu_spad_bank.sv",
+      "rtl/rsu_spill_list.sv",
+      "rtl/rsu_staging.sv",
+      "rtl/rsu_sync.sv",
+      "sim/fakeram_256x128.sv",
+      "tb/colugo_rsu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=ops",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rsu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rsu_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
