@@ -13,6 +13,8 @@ module rsu_node
   input  logic [2:0]  in_function,
   input  logic [33:0] in_left,
   input  logic [33:0] in_right,
+  input  logic        in_override,
+  input  logic [31:0] in_override_value,
   output logic        out_valid,
   output logic [33:0] out_result
 );
@@ -229,8 +231,10 @@ module rsu_node
     .gated_clk  (stage3_clk)
   );
 
+  // Let the tile replace the result of a flush beat, so the output stays a plain register
   always_ff @(posedge stage3_clk) begin
-    out_result <= {stage2_segment, stage2_empty, result_value};
+    if (in_override) out_result <= {2'b00, in_override_value};
+    else out_result <= {stage2_segment, stage2_empty, result_value};
   end
 
   // Valid bits

@@ -200,6 +200,8 @@ module rsu_tile
     .in_function     (operation_input[2:0]),
     .in_left         (x0_input),
     .in_right        (x1_input),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l0_valid),
     .out_result      (l0_result)
   );
@@ -227,6 +229,8 @@ module rsu_tile
     .in_function     (operation_tap[STAGE_L1][2:0]),
     .in_left         (l1_left),
     .in_right        (l0_result),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l1_valid),
     .out_result      (l1_result)
   );
@@ -248,6 +252,8 @@ module rsu_tile
     .in_function     (operation_tap[STAGE_L2][2:0]),
     .in_left         (l2_left),
     .in_right        (l1_result),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l2_valid),
     .out_result      (l2_result)
   );
@@ -269,6 +275,8 @@ module rsu_tile
     .in_function     (operation_tap[STAGE_L3][2:0]),
     .in_left         (l3_left),
     .in_right        (l2_result),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l3_valid),
     .out_result      (l3_result)
   );
@@ -290,6 +298,8 @@ module rsu_tile
     .in_function     (operation_tap[STAGE_L4][2:0]),
     .in_left         (l4_left),
     .in_right        (x0_tap[STAGE_L4]),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l4_valid[0]),
     .out_result      (l4_result[0])
   );
@@ -305,6 +315,8 @@ module rsu_tile
     .in_function     (operation_tap[STAGE_L4][2:0]),
     .in_left         (l4_left),
     .in_right        (pair_tap[STAGE_L4]),
+    .in_override     (1'b0),
+    .in_override_value(32'd0),
     .out_valid       (l4_valid[1]),
     .out_result      (l4_result[1])
   );
@@ -355,7 +367,12 @@ module rsu_tile
     carry_operation <= flush ? {FORMAT_U32, FUNCTION_ADD} : operation_tap[STAGE_TOTAL];
   end
 
-  // L5: carry into each lane
+  // L5: carry into each lane, or the captured totals for a flush beat
+  logic [63:0] flush_data;
+  logic        flush_present;
+
+  assign flush_present = valid[STAGE_CAPTURE] && kind_tap[STAGE_CAPTURE] == KIND_FLUSH;
+
   logic [1:0]              l5_valid;
   logic [ELEMENT_BITS-1:0] l5_result [2];
 
@@ -371,13 +388,14 @@ module rsu_tile
       .in_function     (carry_operation[2:0]),
       .in_left         ({1'b0, carry_value}),
       .in_right        (carry_lane[lane]),
+      .in_override     (flush_present),
+      .in_override_value(flush_data[32*lane +: 32]),
       .out_valid       (l5_valid[lane]),
       .out_result      (l5_result[lane])
     );
   end
 
   // Totals lanes and flush capture
-  logic [63:0] flush_data;
 
   rsu_totals u_totals (
     .clk             (root_clock),
@@ -391,20 +409,13 @@ module rsu_tile
     .write_value     (total_write_value),
     .capture         (valid[STAGE_CAPTURE-1] && kind_tap[STAGE_CAPTURE-1] == KIND_FLUSH),
     .capture_index   (index_tap[STAGE_CAPTURE-1]),
-    .present         (valid[STAGE_CAPTURE] && kind_tap[STAGE_CAPTURE] == KIND_FLUSH),
     .flush_data      (flush_data)
   );
 
   // Output stage
-  // A flush beat leaves L5 with zero lanes and every other beat leaves the flush register at zero, so one OR
-  // gate stands for the select. It is the one gate between a register and an output, because the result
-  // register of the last node is inside the node.
-  logic [63:0] lane_result;
-
-  assign lane_result = {l5_result[1][31:0], l5_result[0][31:0]};
   assign result_valid = valid[STAGE_OUT];
   assign result_mask = mask_tap[STAGE_OUT];
-  assign result_data = lane_result | flush_data;
+  assign result_data = {l5_result[1][31:0], l5_result[0][31:0]};
 
   // Node pipelines in step with the valid line
   a_l0_in_step: assert property (@(posedge clk) disable iff (rst) l0_valid == valid[STAGE_L1]);
@@ -413,9 +424,6 @@ module rsu_tile
   a_l3_in_step: assert property (@(posedge clk) disable iff (rst) l3_valid == valid[STAGE_L4]);
   a_l4_in_step: assert property (@(posedge clk) disable iff (rst) l4_valid == {2{valid[STAGE_TOTAL]}});
   a_l5_in_step: assert property (@(posedge clk) disable iff (rst) l5_valid == {2{valid[STAGE_OUT]}});
-
-  // Output OR acts as a select
-  a_output_select: assert property (@(posedge clk) disable iff (rst) result_valid |-> (lane_result & flush_data) == '0);
 
   // Stall holds the pipeline
   a_stall_holds_valid: assert property (@(posedge clk) disable iff (rst) stall |=> $stable(valid));

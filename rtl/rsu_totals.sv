@@ -14,7 +14,6 @@ module rsu_totals
   input  logic [63:0] write_value,
   input  logic        capture,
   input  logic        capture_index,
-  input  logic        present,
   output logic [63:0] flush_data
 );
 
@@ -59,6 +58,8 @@ module rsu_totals
   logic        side_clock;
   logic [63:0] side_value;
 
+  assign flush_data = side_value;
+
   rsu_clock_gate u_side_gate (
     .clk        (clk),
     .enable     ((capture && !stall) || rst || clock_gate_force),
@@ -69,30 +70,6 @@ module rsu_totals
   always_ff @(posedge side_clock) begin
     if (capture_index) side_value <= {lane_value[3], lane_value[2]};
     else side_value <= {lane_value[1], lane_value[0]};
-  end
-
-  // Present them in the output stage, and clear them behind the flush beat
-  logic present_clock;
-  logic holding;
-
-  rsu_clock_gate u_present_gate (
-    .clk        (clk),
-    .enable     (((present || holding) && !stall) || rst || clock_gate_force),
-    .test_enable(scan_en),
-    .gated_clk  (present_clock)
-  );
-
-  always_ff @(posedge present_clock) begin
-    if (rst) begin
-      holding <= 1'b0;
-      flush_data <= '0;
-    end else if (present) begin
-      holding <= 1'b1;
-      flush_data <= side_value;
-    end else begin
-      holding <= 1'b0;
-      flush_data <= '0;
-    end
   end
 
 endmodule
