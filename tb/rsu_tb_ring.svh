@@ -23,13 +23,10 @@
   int ring_frame_symbol = 0;
   bit ring_frame_cut = 1'b0;
   bit ring_frame_in_reset = 1'b0;
-  bit ring_frame_write = 1'b0;
-  bit format_error_unknown = 1'b0;
   bit format_error_since_reset = 1'b0;
   int ring_ignore_until = -1;
   real ring_symbol_time [4];
   logic [7:0] ring_frame_bytes [4];
-  int ring_symbol_cycle [4];
 
   // Ring reset state
   int ring_reset_left = 0;
@@ -88,7 +85,6 @@
     format_error_unsure = 1'b0;
     if (in_reset) begin
       format_error_model = 1'b0;
-      format_error_unknown = 1'b0;
       format_error_since_reset = 1'b0;
     end
     else begin
@@ -96,7 +92,6 @@
         format_error_unsure = 1'b1;
       if (clear_edge >= 0 && edge_index == clear_edge + 1) begin
         format_error_model = 1'b0;
-        format_error_unknown = 1'b0;
         clear_edge = -1;
       end
       if (operand_transfer && reserved_code) begin
@@ -128,8 +123,8 @@
     else begin
       history_count_low[index] = warp_count_expected & 16'hFFFF;
       history_count_high[index] = warp_count_expected & 16'hFFFF;
-      history_error_low[index] = format_error_model && !format_error_unsure && !format_error_unknown;
-      history_error_high[index] = format_error_model || format_error_unsure || format_error_unknown;
+      history_error_low[index] = format_error_model && !format_error_unsure;
+      history_error_high[index] = format_error_model || format_error_unsure;
       history_busy_low[index] = owed || operand_transfer || quiet_working < 8;
       history_busy_high[index] = owed || operand_transfer || quiet_working < 40 || cycle < core_rise_cycle + 40;
     end
@@ -238,7 +233,6 @@
       ring_in_data = symbol[7:0];
       if (ring_frame_symbol < 4) begin
         ring_symbol_time[ring_frame_symbol] = $realtime;
-        ring_symbol_cycle[ring_frame_symbol] = ring_cycle;
         ring_frame_bytes[ring_frame_symbol] = symbol[7:0];
       end
 
@@ -282,7 +276,6 @@
     ring_answer_queue.delete();
     ring_frame_cut = 1'b0;
     ring_frame_in_reset = 1'b0;
-    ring_frame_write = command[CMD_WRITE];
     ring_frame_symbol = 0;
     ring_send_queue.push_back({1'b1, hop});
     ring_send_queue.push_back({1'b1, command});

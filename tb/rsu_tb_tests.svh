@@ -8,17 +8,20 @@
     core_reset(CORE_RESET_MIN_CYCLES, 1'b1);
   endtask
 
+  // Design review cases 1 and 7: warps 0-49 and 202-218 of the ops set
   task automatic test_ops();
     ready_mode = READY_HIGH;
     run_set("ops");
   endtask
 
+  // Design review cases 5 and 10: interleaved FP32 chains, format changes in a chain, random stalls
   task automatic test_chains();
     ready_mode = READY_RANDOM;
     ready_drop_percent = 20;
     run_set("chains");
   endtask
 
+  // Design review cases 2, 4, 6 and 9: bank map, held fill latency, flush between chained passes, overwrite
   task automatic test_scratchpad();
     ready_mode = READY_HIGH;
     check_held_fill_latency = 1'b1;
@@ -29,6 +32,7 @@
       fail("scratchpad: no held fill had its latency checked");
   endtask
 
+  // Design review cases 3 and 10: fill and spill traffic and FP32 chains with a stall at every position
   task automatic test_stalls();
     clear_stall_cover();
     if (run_seed == 2) begin
@@ -176,6 +180,7 @@
     end
   endtask
 
+  // Design review case 8: reset from any start state with result_ready low
   task automatic test_reset_both();
     logic [15:0] value;
     bit done;
@@ -354,7 +359,6 @@
     bit done;
     real edge_r;
     real edge_w;
-    int start;
 
     ready_mode = READY_HIGH;
     load_set("ops");
@@ -467,7 +471,6 @@
     check_set_complete();
     wait_ns(60.0);
     ring_read(REG_WARP_COUNT, value, done);
-    start = accepted_count;
     $display("[%0t] ring: %0d frames and %0d symbols checked", $time, ring_frames_checked, ring_symbols_checked);
   endtask
 
@@ -669,8 +672,8 @@
 
   // Stop a run that hangs
   initial begin
-    #200us;
-    fail("watchdog: run did not finish in 200 us");
+    #25us;
+    fail("watchdog: run did not finish in 25 us");
     finish_run();
   end
 
