@@ -147,6 +147,8 @@
   bit expect_release_accept = 1'b0;
   bit hold_idle_inputs = 1'b0;
   int present_start = 0;
+  int gap_warp = -1;
+  int gap_cycles = 0;
 
   // Accounting
   int accept_cycle [MAX_WARPS];
@@ -426,6 +428,8 @@
         gap_left = int'(control[15:0]);
         if (extra_gap_percent > 0 && random_percent(extra_gap_percent))
           gap_left += 1 + random_below(extra_gap_max);
+        if (present_index == gap_warp)
+          gap_left = gap_cycles;
         drain_wanted = control[30];
         if (control[31] && marker_kind != MARKER_NONE) begin
           request_core_reset(CORE_RESET_MIN_CYCLES, marker_kind == MARKER_BOTH);

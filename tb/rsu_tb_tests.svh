@@ -30,6 +30,68 @@
     $display("[%0t] held fills seen: %0d, latency checked on %0d", $time, held_fills, held_fill_latencies);
     if (held_fill_latencies == 0)
       fail("scratchpad: no held fill had its latency checked");
+    check_fill_release();
+  endtask
+
+  // Spill and fill warps of the scratchpad set
+  // Warp 24 spills entry 40 and warp 25 fills it. Warps 270 and 271 both spill entry 70 and warp 272 fills it.
+  localparam int RELEASE_SPILL_WARP = 24;
+  localparam int RELEASE_TWO_SPILLS_WARP = 270;
+  int release_two_spills_gaps [5] = '{0, 20, 21, 22, 23};
+  int release_checked = 0;
+
+  // Replay spills of one entry and then its fill, presented a given number of idle cycles after the last
+  // spill's transfer, and check the edge at which the fill is taken
+  // The replay runs after the whole set, so the entry holds the values that the model reads back. A fill
+  // presented before the spill's bank write (edge 23 after its transfer) waits for the edge after it, and
+  // one presented later is taken at the second edge after operand_valid rises.
+  task automatic replay_fill_release(input int first, input int fill, input int gap);
+    int spill_cycle;
+    int presented;
+    int expected;
+    int checked_before;
+
+    wait_drained();
+    checked_before = results_checked;
+    gap_warp = fill;
+    gap_cycles = gap;
+    replay_warps(first, fill + 1);
+    gap_warp = -1;
+
+    spill_cycle = accept_cycle[fill - 1];
+    presented = present_start;
+    expected = presented + 1;
+    if (expected < spill_cycle + FILL_RELEASE_EDGE)
+      expected = spill_cycle + FILL_RELEASE_EDGE;
+
+    // Check the window, then the release edge
+    if (accept_cycle[first] < 0 || accept_cycle[fill] < 0 || results_checked != checked_before + 1)
+      fail($sformatf("fill release: warps %0d to %0d were not all transferred, or the fill result was not checked",
+                     first, fill));
+    else if (last_stall_cycle >= accept_cycle[first])
+      fail($sformatf("fill release: stall in cycle %0d after the spill, release of warp %0d not checked",
+                     last_stall_cycle, fill));
+    else if (presented != spill_cycle + 1 + gap)
+      fail($sformatf("fill release: warp %0d presented %0d cycles after the spill, meant %0d, release not checked",
+                     fill, presented - spill_cycle, gap + 1));
+    else if (accept_cycle[fill] != expected)
+      fail($sformatf("fill release: spill at edge A, %s presented in cycle A+%0d, transferred at edge A+%0d, expected A+%0d",
+                     describe_desc(warp_word(fill, 1)), presented - spill_cycle,
+                     accept_cycle[fill] - spill_cycle, expected - spill_cycle));
+    else begin
+      release_checked++;
+      $display("[%0t] fill release: spill at edge A, fill warp %0d presented in cycle A+%0d, transferred at edge A+%0d",
+               $time, fill, presented - spill_cycle, accept_cycle[fill] - spill_cycle);
+    end
+  endtask
+
+  // Sweep the fill from right behind a lone spill to past its release, then fill behind two spills
+  task automatic check_fill_release();
+    for (int gap = 0; gap <= FILL_RELEASE_EDGE + 2; gap++)
+      replay_fill_release(RELEASE_SPILL_WARP, RELEASE_SPILL_WARP + 1, gap);
+    foreach (release_two_spills_gaps[k])
+      replay_fill_release(RELEASE_TWO_SPILLS_WARP, RELEASE_TWO_SPILLS_WARP + 2, release_two_spills_gaps[k]);
+    $display("[%0t] fill release checked on %0d fills", $time, release_checked);
   endtask
 
   // Design review cases 3 and 10: fill and spill traffic and FP32 chains with a stall at every position

@@ -32,6 +32,9 @@
   // Longest wait of a fill for its transfer without stalls
   localparam int FILL_HOLD_LONGEST = 24;
 
+  // Transfer edge of a fill held behind a lone spill of its entry, counted from the spill's transfer edge
+  localparam int FILL_RELEASE_EDGE = 24;
+
   // Stated latency from the operand transfer cycle to the first result_valid cycle
   localparam int STATED_LATENCY = 24;
 
