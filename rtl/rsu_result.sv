@@ -116,8 +116,8 @@ module rsu_result
   assign hold_data = out_slot ? g_hold[1].data_q : g_hold[0].data_q;
   assign hold_mask = out_slot ? g_hold[1].mask_q : g_hold[0].mask_q;
 
-  // Result register, unchanged while empty or stalled
-  assign load_now = result_load && !stall_south;
+  // Result register, unchanged while empty, stalled or in reset
+  assign load_now = result_load && !stall_south && !reset && !reset_ahead;
 
   rsu_clock_gate u_result_gate (
     .clk         (clk),
@@ -137,7 +137,7 @@ module rsu_result
   assign result_mask = result_mask_q;
 
   // Every copy holds the same state, and the tiles run in step with the tags
-  result_copies_agree: assert property (@(posedge clk) disable iff (reset) (valid_north == valid_south) && (valid_east == valid_south) && (valid_column == {COLUMNS{valid_south}}));
-  result_tiles_in_step: assert property (@(posedge clk) disable iff (reset) tile_valid == {TILES{out_valid}});
+  result_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) (valid_north == valid_south) && (valid_east == valid_south) && (valid_column == {COLUMNS{valid_south}}));
+  result_tiles_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) tile_valid == {TILES{out_valid}});
 
 endmodule

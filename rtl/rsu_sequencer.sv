@@ -349,9 +349,9 @@ module rsu_sequencer
   assign busy = |stage_valid;
 
   // A beat never loads a carry that the two-cycle path is still computing
-  sequencer_carry_finished: assert property (@(posedge clk) disable iff (reset) (carry_read && !stall) |-> !chain_pending[carry_chain]);
+  sequencer_carry_finished: assert property (@(posedge clk) disable iff (reset !== 1'b0) (carry_read && !stall) |-> !chain_pending[carry_chain]);
 
   // The carry unit runs in step with the tag pipeline
-  sequencer_slow_in_step: assert property (@(posedge clk) disable iff (reset) unit_slow_valid == slow_update);
+  sequencer_slow_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) unit_slow_valid == slow_update);
 
 endmodule

@@ -68,7 +68,7 @@ module rsu_spad_bank (
   assign write_now = out_valid && out_last && out_spill && !stall && !reset;
   assign write_meets_read = write_now && read_now;
 
-  assign sram_enable = read_now || write_now || held_valid_q;
+  assign sram_enable = read_now || write_now || (held_valid_q && !reset);
   assign sram_write = !read_now;
   assign sram_address = read_now ? read_entry : (held_valid_q ? held_entry_q : out_entry);
   assign sram_write_data = held_select_q ? held_word_q : write_word;
@@ -171,7 +171,7 @@ module rsu_spad_bank (
   assign busy = held_valid_q;
 
   // One SRAM access per cycle, and the holding register never overflows
-  bank_one_access: assert property (@(posedge clk) disable iff (reset) held_valid_q |-> !read_valid);
-  bank_hold_overflow: assert property (@(posedge clk) disable iff (reset) held_valid_q |-> !(out_valid && out_last && out_spill && !stall));
+  bank_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) held_valid_q |-> !read_valid);
+  bank_hold_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) held_valid_q |-> !(out_valid && out_last && out_spill && !stall));
 
 endmodule

@@ -20,6 +20,7 @@ module rsu_spill_list (
   logic [7:0] entry_row [ENTRIES];
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
+  logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] hit;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
@@ -73,13 +74,14 @@ module rsu_spill_list (
   // Compare against every entry that is not written at this edge
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      hit[index] = entry_valid[index] && entry_row[index] == check_entry && !(pop && head == POINTER_BITS'(index));
+      live[index] = entry_valid[index] && !(pop && head == POINTER_BITS'(index));
+      hit[index] = live[index] && entry_row[index] == check_entry;
     end
   end
 
   assign match = |hit;
 
-  list_no_overflow: assert property (@(posedge clk) disable iff (reset) (push && entry_valid[tail]) |-> (pop && head == tail));
-  list_no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> entry_valid[head]);
+  list_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) (push && entry_valid[tail]) |-> (pop && head == tail));
+  list_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> entry_valid[head]);
 
 endmodule

@@ -102,6 +102,8 @@ module rsu_staging
   logic              stall_ahead;
   logic              slot_frees_ahead;
   logic [SLOTS-1:0]  issues_ahead;
+  logic [SLOTS-1:0]  wait_first;
+  logic [SLOTS-1:0]  wait_carry;
   logic [SLOTS-1:0]  chain_waiting;
   logic              chain_hold;
 
@@ -413,15 +415,13 @@ module rsu_staging
   // the next edge: a warp that reads the carry of an FP32 pass until that pass
   // issues its last beat, any other until the pass issues its first beat.
   // Waiting longer in the slot would add to the latency from accept.
+  // The pins enter last, so both cases are worked out from registered state first.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       issues_ahead[s] = (|eligible_ahead) && pick_ahead == 1'(s) && !stall_ahead;
-      chain_waiting[s] = valid_ahead[s] && !slot_flush[s] && slot_chain[s] == operand_desc[DESC_CHAIN_LSB +: 2];
-      if (slot_float[s] && !operand_desc[DESC_FIRST]) begin
-        chain_waiting[s] = chain_waiting[s] && !(issues_ahead[s] && beat_ahead[s]);
-      end else begin
-        chain_waiting[s] = chain_waiting[s] && !beat_ahead[s] && !issues_ahead[s];
-      end
+      wait_first[s] = valid_ahead[s] && !slot_flush[s] && !beat_ahead[s] && !issues_ahead[s];
+      wait_carry[s] = valid_ahead[s] && !slot_flush[s] && (slot_float[s] ? !(issues_ahead[s] && beat_ahead[s]) : !beat_ahead[s] && !issues_ahead[s]);
+      chain_waiting[s] = slot_chain[s] == operand_desc[DESC_CHAIN_LSB +: 2] && (operand_desc[DESC_FIRST] ? wait_first[s] : wait_carry[s]);
     end
   end
 
@@ -429,7 +429,7 @@ module rsu_staging
 
   // Raise ready only for a presented warp that has a slot at the next edge
   assign slot_free_next = !slot_valid[0] || !slot_valid[1] || (issue_now && pick_beat) || slot_frees_ahead;
-  assign ready_next = !reset_ahead && !accept_hold && operand_valid && !accept && slot_free_next && !fill_hold && !chain_hold;
+  assign ready_next = !reset_ahead && !accept_hold && slot_free_next && operand_valid && !operand_ready_q && !fill_hold && !chain_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,6 +501,6 @@ module rsu_staging
   assign warp_count = warp_count_q;
   assign busy = |slot_valid || beat_valid_q;
 
-  staging_accept_free_slot: assert property (@(posedge clk) disable iff (reset) accept |-> !(slot_valid[0] && slot_valid[1]) || (issue_now && pick_beat));
+  staging_accept_free_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> !(slot_valid[0] && slot_valid[1]) || (issue_now && pick_beat));
 
 endmodule
