@@ -1,0 +1,235 @@
+Colugo-RSU design review
+========================
+
+The plan was reviewed before design work, against the requirements only, in
+two rounds. Each finding is a failing case worked through the plan. The
+table gives the case, its severity, the fix now in the specification and the
+test or run that covers it. High means a wrong result, lost data or a hang,
+and Medium means a missed limit of the specification (latency, throughput,
+timing or area).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - u32 add inclusive scan of all ones with lane 4 inactive and segment
+       starts at lanes 0 and 4: L0 returned x5 without a segment flag, so
+       lane 31 read 31 instead of 27.
+     - High
+     - The combining operator is defined completely: s = a.s or b.s, b wins
+       when b.s is set, and an empty side passes the other through.
+     - ``test=ops`` warps 0 to 49, every result bit against the
+       model
+   * - 2
+     - At LANES_PER_TILE = 1 lanes 0 and 8 both mapped to slot 0 of bank 0,
+       so a spill lost one of them.
+     - High
+     - Slot = n x (L div 8n) + (L mod n).
+     - ``test=scratchpad`` warps 0 to 23 at LANES_PER_TILE = 2.
+       Not yet covered at 1, which the RTL rejects, so only the
+       model runs that map.
+   * - 3
+     - Reads and writes met on a bank: the even and odd phase rule broke for
+       chained FP32 spills, after a stall, and for the fill read before
+       beat 0.
+     - High
+     - The bank wrapper gives a read the cycle, holds the write one cycle and
+       forwards a held row to a read. The specification proves that the
+       holding never overflows.
+     - ``test=stalls`` seeds 1 and 2 (random fill and spill
+       traffic, random stalls, chained FP32 spills), with the
+       one-access-per-bank assertion of ``rsu_spad_bank``
+   * - 4
+     - Flush to entry 40 at cycle 0 and fill from 40 at cycle 2: result
+       valid about 49 cycles after the fill's transfer, over the limit of 28.
+     - Medium
+     - The fill is held before its transfer (``operand_ready`` low), and the
+       specification states the spill-to-fill distance (24 cycles without
+       stalls) and the longest hold (24 cycles).
+     - ``test=scratchpad``: fills presented 1 to 27 cycles after a lone
+       spill, and behind two spills of one entry, must be
+       transferred exactly at A+24 (or at the second edge after
+       they are presented, if later), and every held fill must
+       keep a latency of 24. The release is checked exactly only
+       without stalls and spill delays, and a fill behind a flush
+       has bounds only.
+   * - 5
+     - Two FP32 chains alternating got one warp every 8 cycles per chain.
+     - Medium
+     - Two warp registers in the staging, beats of the other warp fill the
+       FP32 carry gaps, and the result side holds beat 0.
+     - ``test=chains`` warps 82 to 105, and ``test=workload``
+       phase D (fp_two_chain_interval 2.000)
+   * - 6
+     - A totals flush between two passes of chain 0: the second pass got the
+       first pass's total combined with the flush's data.
+     - High
+     - A flush uses only ``kind`` and ``entry``, leaves the sequencer alone
+       and makes no result transfer. The specification states the stage at
+       which it reads the totals.
+     - ``test=scratchpad`` warps 237 to 269 (a flush between
+       chained passes, totals captured before and after a flush)
+   * - 7
+     - NaN replacement altered bitwise f32: or of 0x7F800000 and 0x00000001
+       gives a NaN pattern, and xor of 0x7FC00001 was changed at entry.
+     - High
+     - Replacement applies to f32 add, min and max only.
+     - ``test=ops`` warps 202 to 218
+   * - 8
+     - Power-up with a stale valid bit and ``result_ready`` low: every clock
+       gate was off, the synchronous reset never cleared the bit, and a warp
+       that was never transferred came out.
+     - High
+     - Reset forces every clock gate on.
+     - ``test=reset_both`` (result_ready low through the power-up reset
+       and 64 cycles after it), and ``make xprop`` (no control
+       output unknown after reset, in four states). A random start
+       state is real only in the sign-off's netlist runs, and
+       ``test=scratchpad`` from a random start fails at time 0 on
+       the tile assertion ``a_l0_in_step``, which is not yet
+       resolved.
+   * - 9
+     - The kit's model of ``fakeram_256x128`` ORs each write into the stored
+       word: a spill over old data stored the OR, and X after power-up never
+       cleared.
+     - High
+     - The project's own model of the macro with a plain write, named for
+       every simulation. Figures that rest on the typical-only timing view
+       are marked as estimates.
+     - ``test=scratchpad`` warps 270 to 293, overwrite with fewer
+       ones and read back, on the project's SRAM model
+   * - 10
+     - An f32 first = 1 pass followed by a u32 first = 0 pass on the same
+       chain, and a stall between two beats of a chained FP32 pass: L5 used
+       the old carry.
+     - High
+     - A pending bit on each chain context, spacing counted in working
+       cycles, and an assertion that L5 never reads a pending carry.
+     - ``test=chains`` warps 0 to 5 and 106 to 141 (format
+       changes, first = 1 after FP32), in ``test=chains`` and both
+       ``test=stalls`` runs with every stall position of
+       FP32-chain warps, and the sequencer's assertion that L5
+       never uses a pending carry
+   * - 11
+     - The carry broadcast crossed the block in one cycle: 370 um from the
+       east band to tile 0 plus 550 ps of logic came to 953 ps.
+     - Medium
+     - Every tile registers the carry at its input. The latency counts the
+       stage and is now 24 cycles.
+     - not yet covered: the top has not been placed
+   * - 12
+     - A 215 um link with 550 ps of logic met 889 ps only at zero skew.
+     - Medium
+     - At most 450 ps of logic after a tile input, and the eight tile clock
+       pins within 20 ps of each other.
+     - partly: the tile port budgets (390 ps in, 714 ps out) at
+       ``make place-tile``, 400 to 420 ps of logic after a link
+       input and 42.5 ps of worst slack on ideal clocks. Flat link
+       timing and the spread of the tile clock pins are not yet
+       covered.
+   * - 13
+     - ``operand_ready`` could not come from the south band: 300 um from the
+       ready copies to the north edge left no time within 355 ps.
+     - Medium
+     - ``operand_ready`` is a north-band register whose next value does not
+       depend on ``result_ready``, and the north-band ready copy is loaded
+       straight from the pin.
+     - not yet covered: the top has not been placed. The ready
+       logic now also reads the ``result_ready`` pin (a slot that
+       frees at the next edge), so this path has to be timed
+       again.
+   * - 14
+     - 400 x 300 um could not hold 54%: 66,000 um2 of tiles, SRAMs and top
+       cells need about 122,000 um2 of core.
+     - Medium
+     - First outline 410 x 308 um, tile about 56 x 118 um and at most 70 um
+       wide. Derived again from the first synthesis: tile 39.5 x 119.9 um,
+       outline about 369 x 278 um.
+     - partly: the tile at 58.0% after its floorplan and 58.8%
+       after placement (``make place-tile``, ``make
+       ci-floorplan-check``). The top outline is not yet covered.
+   * - 15
+     - ``wd_in`` driven straight from tile registers missed the SRAM's 55 ps
+       of hold at FF by about 18 ps on 1,024 nets.
+     - Medium
+     - An early SRAM clock tap of about 40 ps, and the remaining hold
+       buffers counted in the cell estimates.
+     - not yet covered: no clock tree or FF corner has been run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Interleaved warps that name the same chain: the staging holds A (f32,
+       chain 0, first = 0) and B (u32, chain 0, first = 1). B0 filled A's
+       carry gap, both updated context 0 on the same edge, and A1 could get
+       B0's total.
+     - High
+     - Beat 0 of a warp waits until every older warp with the same chain has
+       issued its last beat, even with first = 1 (R2). When a one-cycle and
+       a two-cycle update land together, the one-cycle update is the newer
+       and wins.
+     - ``test=chains`` warps 126 to 129, 112 to 114 and 139 to 141
+       (an f32 chain followed directly by a new scan on the same
+       chain), also under random stalls in both ``test=stalls``
+       runs
+   * - 17
+     - ``operand_ready`` saw the descriptor a cycle late for one warp in
+       every two cycles, so either the rate fell to one warp in three cycles
+       while a spill was in flight or a fill was taken unchecked.
+     - High
+     - The next value of ``operand_ready`` is computed from
+       ``operand_valid`` and ``operand_desc`` at the pins (the 355 ps input
+       delay leaves about 500 ps for the entry comparison), and ready rises
+       only for a presented and checked warp.
+     - ``test=workload`` phase A (back-to-back fill and spill of one
+       entry per warp with chained INT32 scans), warp_interval
+       2.000. The bench also checks that ``operand_ready`` rises
+       only for a presented warp. Timing is not yet covered: the
+       top's synthesis estimate leaves -74 ps on
+       ``operand_ready_q``.
+   * - 18
+     - The unit hung when the crossbar raised ``result_ready`` only after
+       ``result_valid``.
+     - High
+     - Stall only when ``result_valid`` is 1 and the sampled ready is 0.
+       ``result_valid`` is replicated beside each ready copy.
+     - ``test=stalls`` seed 2 (result_ready raised only after
+       result_valid)
+   * - 19
+     - Empty pass totals became real operands in the totals recipe:
+       minimumNumber(NaN, +inf) is +inf, and -0.0 plus an empty total's
+       +0.0 is +0.0.
+     - High
+     - The specification requires the final pass to clear
+       ``operand_active`` for each lane whose pass total was empty.
+     - ``test=scratchpad`` warps 306 to 393 (the recipe against
+       one chain over the same warps, with fully inactive warps,
+       and the final pass with and without the empty lanes
+       cleared)
+
+The reviewers also worked these cases and found them sound: the prefix
+network's coverage of every lane, segments that start at the beat boundary,
+the reduce mask, the INT32 carry loop at full rate, a lone FP32 chain at
+four cycles, f32 first = 1 at full rate, the result register under a
+one-cycle drop of ready, the latency sum, the two-cycle FP32 loop timing,
+the stall paths to the gates, the pin counts, the M7 crossing and the
+capacity of the middle channel, idle power and the IR split.

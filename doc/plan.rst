@@ -1,0 +1,444 @@
+Colugo-RSU implementation plan
+==============================
+
+Colugo-RSU is hardened on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C)
+as two levels. The lane tile (``rsu_tile``) holds two lanes of the prefix
+network and is placed eight times. The top (``colugo_rsu``) holds the
+operand staging, the pass sequencer, the eight scratchpad banks with their
+wrappers, the result port, the control ring and the clock and reset entry.
+What the unit does at its ports is given in the interface specification
+(``interface.rst``). This document gives the floorplan, the clocking, the
+power grid and the budgets behind them.
+
+Figures here are plan estimates unless a run is named. Every figure that
+rests on the SRAM's timing view is an estimate too, because the view of
+``fakeram_256x128`` is typical only.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 10 15 22 14 16
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Cells (first synthesis)
+     - Routing layers
+     - Utilization (start)
+   * - tile
+     - ``rsu_tile``
+     - 8
+     - 27,000
+     - 17,901 (3,067 registers)
+     - M1 to M6
+     - 58% of the tile core
+   * - top
+     - ``colugo_rsu``
+     - 1
+     - 14,000 of its own
+     - 24,583 (9,737 registers)
+     - M1 to M7
+     - 54% of the top core
+
+The cell counts come from ``make synth-tile`` and ``make synth-top`` with
+the slow libraries of all three flavours, on the current RTL. The unit then
+has about 168,000 cells and eight SRAM macros, against 230,000 cells in the
+plan. The tile is 34% under its plan. The top is 76% over, because its
+registers (the two warp registers, the fill registers, the first-beat
+holds, the result register and the bank write holds) were not all in the
+plan's count. It is under its limit of 28,000 cells before layout, and the
+SRAM hold buffers and fanout repair are still to come.
+
+Top utilization counts the top's own cells, the SRAMs and the tile
+footprints over the core. Tile utilization counts the tile's cells over its
+core, with the scan flops at their swapped size. The project's own
+floorplan check measures both. M8 and M9 carry power only.
+
+LANES_PER_TILE stays at 2. At 1 a warp would take four beats, L0 would
+disappear and throughput would halve, and the tile would be about half the
+size of the first synthesis, still further from the plan.
+
+Area and outline
+----------------
+
+The first outline came from the plan's cell counts, with an average cell of
+0.14 um2 (an estimate for about one fifth scan flops and the rest adders,
+comparators and muxes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item (plan)
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - Tile, 27,000 cells over 58%
+     - 8
+     - 6,600
+     - 52,800
+   * - SRAM ``fakeram_256x128``, 16.72 x 84 um
+     - 8
+     - 1,404
+     - 11,240
+   * - Top cells, 14,000
+     - 1
+     - 1,960
+     - 1,960
+   * - Core at 54%
+     -
+     -
+     - 122,200
+
+That gives a core of 404 x 302 um at 4:3, an outline of 410 x 308 um with
+3 um of core margin on each side, and a tile of about 56 x 118 um.
+
+The tile floorplan (``make place-tile``) keeps the tile's core at 436 rows
+(117.72 um) and sizes its width from the cells at 58%. It gives a core of
+37.368 x 117.720 um and a die of 39.528 x 119.880 um (4,739 um2), with 58.0%
+utilization at the floorplan and 58.8% after detailed placement. The outline
+is therefore derived again from the measured tile and the synthesized top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item (first synthesis and tile floorplan)
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - Tile die, 39.528 x 119.880 um
+     - 8
+     - 4,739
+     - 37,910
+   * - SRAM ``fakeram_256x128``
+     - 8
+     - 1,404
+     - 11,240
+   * - Top cells, 4,007 um2 after synthesis and about 710 um2 for the scan
+       swap of 9,737 registers (at the tile's 0.073 um2 per flop)
+     - 1
+     - 4,720
+     - 4,720
+   * - Core at 54%
+     -
+     -
+     - 99,750
+
+At 4:3 that is a core of about 365 x 274 um, and with the top floorplan's
+core margin of 2.16 um (8 rows) an outline of about 369 x 278 um. The top
+floorplan (``flow/top/floorplan.tcl`` with ``flow/colugo_rsu.tcl``) sizes
+the core the same way and fixes the outline at RTL freeze, and these figures
+are estimates until it runs.
+
+Floorplan
+---------
+
+The tiles stand in two rows of four in the same orientation (R0). Column c
+holds tile 2c in the north row and tile 2c+1 in the south row, so the links
+to t-1 cross the middle channel, the links to t-2 go to the next column in
+the same row and the links to t-4 go two columns over. Each tile's bank
+stands upright just east of it, mirrored (MX). The bank's pins are all on
+its west edge on M4, so after the mirror they face the tile, with ``rd_out``
+towards the tile's input stage in the north and ``wd_in`` towards its result
+stage in the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - North band
+     - Operand pins, operand staging (two warp registers), ``operand_ready``
+       register, fill controls, a ready copy
+   * - South band
+     - Result pins, beat-0 hold registers, result register, ready copies,
+       spill controls
+   * - West band
+     - Clock entry, reset synchronizers, ring node, ring and scan ports
+   * - East band
+     - Pass sequencer (chain contexts, carry unit, tag pipeline), beside
+       tiles 6 and 7
+   * - Channels
+     - Plain routing channels of at most 12 um, between the rows and
+       between the columns
+   * - Bank gaps
+     - The bank wrappers, between each tile and its bank
+
+The sizes follow from the core and the two rows (estimates on the re-derived
+core):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Direction
+     - Budget (um)
+   * - Height of the core
+     - 274 = north band + 2 x 119.88 (tiles) + 12 (middle channel) + south
+       band, so the two bands share about 22
+   * - Width of the core
+     - 365 = west band + 4 x (39.53 + 10.8 + 16.72) + 3 x 12 + east band,
+       so the west and east bands share about 60
+
+With tiles this narrow, a 4:3 outline leaves most of its spare area at the
+sides. The north and south bands are about 11 um each, which holds the
+staging's and the result side's registers (about 2,200 flops in each band)
+at about a quarter of the band's area, and the west and east bands, about
+30 um each, have room to spare for the sequencer, the ring node and
+buffers.
+
+The 10.8 um gap between a tile and its bank holds the bank wrapper beside
+the SRAM pins, with room for the tile's east-edge pins to climb to M5 and
+M6. The floorplan settings record that at 4.32 um the wrapper went under
+the SRAM and its 256 data wires and the tile's east pins overflowed global
+routing there. The bank
+blocks M1 to M4 over its whole area, so wires from the tile's east edge
+cross it on M5 and M6. The tile's height gives each of its eight register
+groups (input, L0 to L5 and the carry stage) about 15 um of the
+north-to-south pipeline.
+
+Inside a tile the pipeline runs from north (operands) to south (results).
+Each level's link pins are on the west edge (in) and the east edge (out) at
+that level's height (``flow/rsu_tile.tcl`` gives the stretch of each group).
+The tile's abstract blocks every layer that it uses, so top-level signals
+cross a tile only on M7, which runs north to south, and cross an SRAM on M5
+to M7. A link that has to pass a column goes around it through the middle
+channel or the nearer band.
+
+Channel capacity
+~~~~~~~~~~~~~~~~
+
+The busiest place is the middle channel at the boundary between columns 1
+and 2. It carries the two south-row L3 links that detour around a column
+(tiles 1 to 5 and 3 to 7, while the north-row pair takes the north band),
+the L1 and L4 links into tile 4 from tile 3, the carry broadcast and the two
+totals write ports, about 250 wires. A 12 um channel has about 250 tracks on
+M4 and 190 on M6, so the estimate uses a little over half of them. Over a
+tile, M7 carries the other row's beat inputs and results (about 160 wires)
+on about 600 tracks.
+
+Timing budgets
+--------------
+
+Tile ports and link length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile output is driven straight from a register, and every tile input
+feeds at most 450 ps of logic before its first register. At SS, with 25 ps
+of setup uncertainty, a link's cycle is shared out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period less setup uncertainty
+     - 864
+   * - Inside the driving tile: clock to output of an LVT scan flop with its
+       load (60 to 85 ps) and one buffer to the pin
+     - 150
+   * - Inside the receiving tile: 450 ps of logic and the setup of the first
+       register (15 to 30 ps)
+     - 474
+   * - Left outside for the wire and the spread of the tile clock pins
+     - 240
+   * - A buffered 220 um link on M4 and M5 with the 5% derate (estimate)
+     - 130 to 150
+   * - Spread of the eight tile clock pins
+     - 20
+   * - Margin
+     - about 70
+
+The tile's port budgets follow: 390 ps of input delay (864 - 474) and 714 ps
+of output delay (864 - 150) on every port in ``func``, the ``tile_index``
+straps included, and 2.0 ns on every port in ``shift``. The longest link
+is L3, two columns over. It runs about 120 um east (two column pitches of
+79 um less a tile width) and twice the distance from its pins to the nearer
+horizontal channel or band (about 50 um each way), about 220 um in all,
+which uses the whole budget and makes it the first link to check at
+placement. The links to t-2 cross the bank gap, one bank on M6 and a
+channel in about 40 um, and the links to t-1 cross the middle channel.
+
+At the tile placement (``make place-tile``: SS, ideal clocks, 5% derate,
+scan flops and clock gates in) the worst setup slack was 42.5 ps with no
+failing endpoint. Tile outputs arrived at 100 to 108 ps against their
+150 ps, and inputs had 400 to 420 ps of logic before the node's exponent
+compare. The ``result_data`` outputs still pass one OR gate after their two
+registers (the L5 lane and the flush lane), which meets the budget but not
+the rule that a tile output comes straight from a register. Clock tree,
+routing, hold repair and the FF corner were not run. The tile's own trial
+syntheses, timed without placement, are less kind to the inputs: they left
+about 670 ps of logic after a link input when built at the plain
+constraint and about 490 ps when built against 150 ps of extra
+uncertainty, both over the 450 ps rule. The link into L4 has seven loads at
+the port, because it feeds both L4 nodes and the I(t-1) delay line.
+
+Carry broadcast
+~~~~~~~~~~~~~~~
+
+The sequencer drives the carry from a register in the east band, and every
+tile registers it at its input in the same cycle (the carry stage, I+16 of
+the beat), with no logic between the two registers. The carry therefore has
+the tile's whole 390 ps input budget for the sequencer's clock to output and
+the wire. The longest run, to tile 0, is about 300 um on the re-derived
+outline (370 um on the first one), about 200 ps of buffered wire at the
+link's rate. The totals write ports and ``stall`` are broadcast the same
+way.
+
+The carry loop itself closes inside the sequencer in one cycle for INT32
+and bitwise functions. The top's synthesis estimate shows -40 to -63 ps on
+the context and carry registers, through the carry unit and the one-cell
+bypass multiplexer after it, which layout repair has to recover.
+
+Operand and result ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``operand_ready`` is computed from the ``operand_valid`` and
+``operand_desc`` pins into a north-band register. After the 355 ps input
+delay and 25 ps of uncertainty, about 500 ps are left for the comparison of
+the presented entry with every spill and flush still in flight (at most 13,
+11 in the pipeline and two in the warp registers) and of the presented chain
+with the two warp registers. Each ready copy is loaded straight from the
+``result_ready`` pin on the south edge, within 419 ps (889 - 445 - 25) for
+the copy in the north band. Result pins are driven straight from the
+south-band registers below their column.
+
+The top's synthesis (``make synth-top``, layout estimate before any repair)
+still misses on this path: ``operand_ready_q`` has -74 ps, through the entry
+comparison against the 13 list entries, 12 cells deep.
+
+The staging also reads the ``result_ready`` pin to tell whether a warp
+register frees at the next edge, so ``operand_ready`` now has a path from
+the south edge, through the staging's issue logic, to its north-band
+register, within the same 419 ps. That is the path that the review's
+finding 13 removed. It is not yet timed, because the top has not been
+placed, and it is the first candidate for a fix: the staging can take the
+north-band ready copy instead of the pin, at the cost of one cycle of
+acceptance after a stall ends.
+
+Stall and the root gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stall`` is formed next to each ready copy from that copy and the
+``result_valid`` copy beside it, so the path from a ready copy to a tile is
+one gate and a wire of at most one column. The root gate's enable must meet
+the gate's clock, which arrives earlier than the tile's registers by the
+tree below the root gate. Its budget is 600 ps at SS from the clock pin of
+the launching top register to the enable pin of the gate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Tree
+   * - ``clk``
+     - 889 ps (func), 5 ns (shift)
+     - 25 ps, 8 ps
+     - West entry, balanced trunk to the tile pins and top groups
+   * - ``ring_clk``
+     - 4 ns (func), 5 ns (shift)
+     - 120 ps, 10 ps
+     - Local tree in the west band
+
+``clk`` enters at the west edge and a balanced trunk carries it to the eight
+tile clock pins, which arrive within 20 ps of each other, and to the top's
+register groups in the four bands and the bank wrappers. The tile publishes
+its clock-pin latency in its timing views, and the top balances its own
+registers against that latency. Skew across both levels must be 100 ps or
+less, measured flat by the project's own script.
+
+The SRAM clock pins hang on the register tree at an early tap, about 40 ps
+ahead of the tile registers that drive ``wd_in``. The SRAM inputs need 50 ps
+of hold (55 ps with the derate), and the tile output registers that drive
+``wd_in`` at FF fall short of that by about 18 ps with a balanced clock. The
+early tap turns that into about 22 ps of slack, at a cost of 40 ps of setup
+on the spill path, which runs from a register straight to the pin and has
+time to spare. The hold buffers that remain are in the cell estimates.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
+clocks run at 200 MHz. Each stage has a clock gate (``ICGx2_ASAP7_75t_L``
+behind ``rsu_clock_gate``), each tile a root gate, and every gate is forced
+on by its domain's reset.
+
+Power grid
+----------
+
+The settings are in ``flow/rsu_tile.tcl`` and ``flow/colugo_rsu.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 14 44
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - both
+     - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the cell rows
+   * - both
+     - M5
+     - 0.12
+     - 5.4
+     - Straps
+   * - both
+     - M6
+     - 0.288
+     - 5.4
+     - Straps. In the tile they are the supply pins.
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - Straps that land on the tiles' M6 pins and on an M5 grid over each
+       SRAM, which meets the SRAM's M4 pins
+   * - top
+     - M8, M9
+     - 1.6
+     - 10.0 (M8)
+     - Straps fed from the bumps. M9 is the unit's supply pin layer.
+
+The bumps are 16 um pads on a 50 um grid for each rail, with VSS 25 um off
+VDD in both directions, which puts about 35 pads of each rail over the
+re-derived outline. Each pad feeds the two M9 straps under it, 4 um either
+side of its centre, at two points each.
+
+Static IR drop must stay at or below 3% per rail. Because the drops of the
+two levels add, the limit is split as 1.0% for the tile and 2.0% for the
+top. The analysis uses 5 mW per SRAM at full rate and the testbench's
+full-load activity for the cells.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour for logic, registers and the clock tree. RVT is used
+for leakage recovery on paths with slack, which serves the idle power limit
+(15% of full load with the clock running and no valid warp). SLVT is
+limited to 32% of all cells. At the tile placement (``make place-tile``)
+the tile had 36.4% LVT, 52.9% RVT and 10.7% SLVT cells, and the top had 2.4%
+SLVT after its first synthesis (``make synth-top``).
+
+Reference
+---------
+
+The FP32 adder in each node rounds three normalization candidates in
+parallel with plain increments that synthesis builds. A flagged prefix
+adder, which yields sum and sum+1 from one carry tree (Design
+of Structure Optimization for Flagged Prefix Adder, section 4.1), is the
+alternative if the rounding step ever limits a node stage. It bears on the
+adders inside a node only.
