@@ -49,3 +49,14 @@ synth-top: $(TOP_BUILD)/synth/synth.v
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)
+
+# Further stages and the project's own checks
+-include flow/top.mk
+-include flow/backend.mk
+-include scripts/scan.mk
+-include tests/xprop/xprop.mk
+
+# Continuous integration: model, sign-off function checks, tile flow, equivalence and early sign-off
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -5,8 +5,8 @@ TILE_CI_ODB = $(TILE_BUILD)/5_scan_stitch.odb
 TILE_CI_DEF = $(TILE_BUILD)/5_scan_stitch.def
 TILE_CI_NETLIST = $(TILE_BUILD)/5_scan_stitch.v
 
-.PHONY: ci ci-tile-place ci-equivalence ci-early-tile ci-early-top ci-floorplan-check floorplan-check-bad
-ci: ci-tile-place ci-floorplan-check ci-equivalence ci-early-tile ci-early-top
+.PHONY: ci-flow ci-tile-place ci-equivalence ci-early-tile ci-early-top ci-floorplan-check floorplan-check-bad
+ci-flow: ci-tile-place ci-floorplan-check ci-equivalence ci-early-tile ci-early-top
 
 ci-tile-place: $(TILE_CI_ODB)
 	@cat $(TILE_BUILD)/times.txt

@@ -2,6 +2,10 @@ include = "signoff/colugo_rsu.limits.toml"
 design = "designs/colugo_rsu.json"
 patience = 4
 
+[vars]
+tile_views = "build/rsu_tile/views"
+tile_gds = "build/rsu_tile/final.gds"
+
 [files]
 synth = "build/flow/colugo_rsu/synth/synth.v"
 def = "build/colugo_rsu/final.def"
@@ -21,9 +25,9 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rsu_tile"
-lef = "build/rsu_tile/views/rsu_tile.lef"
-gds = "build/rsu_tile/final.gds"
-lib = { slow = "build/rsu_tile/views/rsu_tile_SS.lib", typical = "build/rsu_tile/views/rsu_tile_TT.lib", fast = "build/rsu_tile/views/rsu_tile_FF.lib" }
+lef = "$tile_views/rsu_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/rsu_tile.SS.lib", typical = "$tile_views/rsu_tile.TT.lib", fast = "$tile_views/rsu_tile.FF.lib" }
 
 # Asynchronous inputs
 [[crossing]]

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+the stage it reached and its main figures. Setup and hold slack are at the
+slow corner (SS, 0.63 V, 100 C) unless the record says otherwise, with the 5%
+derates and the 25 ps setup uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - `r01 <r01-first-synthesis.rst>`_
+     - rsu_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,323
+     - 17,702
+   * - `r01 <r01-first-synthesis.rst>`_
+     - colugo_rsu (own cells)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,415
+     - 26,625
+   * - `r02 <r02-tile-placement.rst>`_
+     - rsu_tile
+     - detailed placement
+     - +37.9
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 2,584
+     - 18,075
+   * - `r03 <r03-bench-coverage-mutants.rst>`_
+     - colugo_rsu
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
