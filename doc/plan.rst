@@ -269,9 +269,9 @@ At the tile placement (``make place-tile``: SS, ideal clocks, 5% derate,
 scan flops and clock gates in) the worst setup slack was 42.5 ps with no
 failing endpoint. Tile outputs arrived at 100 to 108 ps against their
 150 ps, and inputs had 400 to 420 ps of logic before the node's exponent
-compare. The ``result_data`` outputs still pass one OR gate after their two
-registers (the L5 lane and the flush lane), which meets the budget but not
-the rule that a tile output comes straight from a register. Clock tree,
+compare. That run still had one OR gate after the ``result_data`` registers
+(the L5 lane and the flush lane); the flush lanes now enter the L5 node's
+output register, so every tile output comes straight from a register. Clock tree,
 routing, hold repair and the FF corner were not run. The tile's own trial
 syntheses, timed without placement, are less kind to the inputs: they left
 about 670 ps of logic after a link input when built at the plain
