@@ -10,8 +10,9 @@ set tile_rows 2
 set tile_master rsu_tile
 set sram_master fakeram_256x128
 
-# Gap between a tile and its bank, for the bank wrapper and the fill and spill wiring
-set bank_gap 4.32
+# Gap between a tile and its bank, for the bank wrapper beside the SRAM pins. At 4.32 um the wrapper
+# went under the SRAM and its 256 data wires and the tile's east pins overflowed global routing there.
+set bank_gap 10.8
 
 # Plain routing channels between the rows and between the columns
 set max_channel 12.0
@@ -24,6 +25,12 @@ set macro_step_y 2.16
 # stage (north) and wd_in its result stage (south)
 set macro_orientation {rsu_tile R0 fakeram_256x128 MX}
 set macro_halo 0.54
+
+# Layers closed to the top's wires over each macro: tiles are crossed on M7 only, SRAMs on M5 to M7
+set macro_blocked_layers {
+    rsu_tile        {M1 M2 M3 M4 M5 M6}
+    fakeram_256x128 {M1 M2 M3 M4}
+}
 
 # Routing
 set routing_layers M2-M7
@@ -56,16 +63,25 @@ set middle_pins {
 
 # West edge, as fractions of its height from the bottom; the first entry that matches a port takes it
 set west_pins {
-    {ring_in_*    0.66 0.74}
-    {ring_out_*   0.58 0.66}
-    {ring_clk     0.55 0.57}
-    {ring_rst_n   0.53 0.55}
+    {ring_in_*    0.80 0.88}
+    {ring_out_*   0.72 0.80}
+    {ring_clk     0.70 0.72}
+    {ring_rst_n   0.68 0.70}
     {clk          0.49 0.51}
     {rst_n        0.46 0.48}
-    {scan_en      0.42 0.44}
-    {scan_in*     0.26 0.40}
-    {scan_out*    0.12 0.26}
+    {scan_en      0.40 0.42}
+    {scan_in*     0.30 0.40}
+    {scan_out*    0.20 0.30}
 }
+
+# Scan ports of the tile chains (bits 2t and 2t+1 of tile t) sit where their row's wires reach the west
+# band, because their output budget leaves no room for a detour: the north row's just above the middle
+# channel, the south row's just above the south band
+set tile_scan_pins {
+    north {0.52 0.62}
+    south {0.02 0.12}
+}
+set tile_scan_chains 2
 
 # Bands of the top's own logic, by instance name; the first pattern that matches a cell takes it.
 # Unnamed logic joins the band of the registers that its cone reaches, if they all lie in one.

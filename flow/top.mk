@@ -1,19 +1,21 @@
 # Top layout stages, included by the Makefile after flow/Makefile
 
-TILE_VIEWS ?= $(TILE_BUILD)/views
-TILE_LEF = $(TILE_VIEWS)/rsu_tile.lef
-TILE_LIB = $(TILE_VIEWS)/rsu_tile_SS.lib
+# The top is placed against views of the placed tile, whose clocks are ideal like its own. They live in
+# the top's build folder, apart from the routed tile's hand-off views.
+TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
+TILE_LEF = $(TOP_TILE_VIEWS)/rsu_tile.lef
+TILE_LIB = $(TOP_TILE_VIEWS)/rsu_tile_SS.lib
 
 # Tile views from the placed tile
-$(TILE_VIEWS)/views.key: $(TILE_BUILD)/6_detail_place.odb FORCE
+$(TOP_TILE_VIEWS)/views.key: $(TILE_BUILD)/6_detail_place.odb FORCE
 	@$(STAMP) $@ $(TILE_BUILD)/6_detail_place.odb flow/top/tile_views.tcl flow/rsu_tile.tcl $(FLOW_COMMON) $(SDC_FUNC_rsu_tile)
 
-$(TILE_LEF): $(TILE_VIEWS)/views.key
-	@echo "== rsu_tile: views"
-	@mkdir -p $(TILE_VIEWS)
-	@$(call timed,$(TILE_ENV) FLOW_VIEWS=$(TILE_VIEWS) $(call layout_stage,flow/top/tile_views.tcl,$(TILE_VIEWS)/views.log),views,$(TILE_BUILD))
+$(TILE_LEF): $(TOP_TILE_VIEWS)/views.key
+	@echo "== rsu_tile: views for the top"
+	@mkdir -p $(TOP_TILE_VIEWS)
+	@$(call timed,$(TILE_ENV) FLOW_VIEWS=$(TOP_TILE_VIEWS) $(call layout_stage,flow/top/tile_views.tcl,$(TOP_TILE_VIEWS)/views.log),tile_views,$(TOP_BUILD))
 
-$(TILE_LIB) $(TILE_VIEWS)/rsu_tile.v $(TILE_VIEWS)/rsu_tile_placed.spef: $(TILE_LEF)
+$(TILE_LIB) $(TOP_TILE_VIEWS)/rsu_tile.v $(TOP_TILE_VIEWS)/rsu_tile_placed.spef: $(TILE_LEF)
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
 
 # Top stages, with the tiles and the scratchpad SRAMs as macros
@@ -26,3 +28,46 @@ $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),3_power_grid,top/power_grid,$(
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),4_global_place,top/global_place,$(TOP_BUILD)/3_power_grid.odb,$(TOP_ENV)))
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),5_scan_stitch,scan_stitch,$(TOP_BUILD)/4_global_place.odb,$(TOP_ENV)))
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),6_detail_place,top/detail_place,$(TOP_BUILD)/5_scan_stitch.odb,$(TOP_ENV)))
+
+# Timing report, picture and floorplan figures after placement
+$(TOP_BUILD)/7_report.key: $(TOP_BUILD)/6_detail_place.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/6_detail_place.odb flow/top/report.tcl flow/top/picture.tcl flow/colugo_rsu.tcl $(FLOW_COMMON) $(SDC_FUNC_colugo_rsu)
+
+$(TOP_BUILD)/reports/summary.txt: $(TOP_BUILD)/7_report.key
+	@echo "== colugo_rsu: report"
+	@$(call timed,$(TOP_ENV) $(call layout_stage,flow/top/report.tcl,$(TOP_BUILD)/7_report.log),7_report,$(TOP_BUILD))
+	@FLOW_PICTURE_DEF=$(TOP_BUILD)/6_detail_place.def FLOW_PICTURE=$(TOP_BUILD)/reports/placement.png FLOW_PICTURE_RESOLUTION=0.25 \
+	    $(TOP_ENV) $(VIEWER) flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
+
+$(TOP_BUILD)/6_detail_place.v $(TOP_BUILD)/6_detail_place.spef: $(TOP_BUILD)/reports/summary.txt
+	@test -f $@ || { echo "report: $@ is missing"; exit 1; }
+
+# Flat timing of the placed top with the placed tiles; FLAT_TILE_NETLIST and FLAT_TILE_SPEF may name the
+# routed tile's hand-off netlist and parasitics instead
+FLAT_TILE_NETLIST ?= $(TOP_TILE_VIEWS)/rsu_tile.v
+FLAT_TILE_SPEF ?= $(TOP_TILE_VIEWS)/rsu_tile_placed.spef
+FLAT_INPUTS = $(TOP_BUILD)/6_detail_place.v $(TOP_BUILD)/6_detail_place.spef $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+$(TOP_BUILD)/flat.key: $(FLAT_INPUTS) FORCE
+	@$(STAMP) $@ $(FLAT_INPUTS) scripts/flat_timing.tcl $(SDC_FUNC_colugo_rsu)
+
+$(TOP_BUILD)/flat/summary.txt: $(TOP_BUILD)/flat.key
+	@echo "== colugo_rsu: flat timing"
+	@mkdir -p $(TOP_BUILD)/flat
+	@$(call timed,FLAT_TOP_NETLIST=$(TOP_BUILD)/6_detail_place.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_detail_place.spef \
+	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	    FLAT_SDC=$(SDC_FUNC_colugo_rsu) FLAT_REPORTS=$(TOP_BUILD)/flat FLAT_THREADS=$(THREADS) \
+	    $(call layout_stage,scripts/flat_timing.tcl,$(TOP_BUILD)/flat/flat_timing.log),flat_timing,$(TOP_BUILD))
+
+# Placed top under the names that sign-off reads
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/6_detail_place.odb
+	@cp $(TOP_BUILD)/6_detail_place.def $@
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth/synth.v
+	@cp $< $@
+
+.PHONY: tile-views-top floorplan-top global-place-top place-top flat-timing-top
+tile-views-top: $(TILE_LEF) $(TILE_LIB)
+floorplan-top: $(TOP_BUILD)/3_power_grid.odb
+global-place-top: $(TOP_BUILD)/5_scan_stitch.odb
+place-top: $(TOP_BUILD)/reports/summary.txt $(TOP_BUILD)/placed.def $(TOP_BUILD)/synth.v
+flat-timing-top: $(TOP_BUILD)/flat/summary.txt

@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDefUnits])}]
 proc um {value} { expr {$value / $::units} }
-proc dbu {value} { expr {round($value * $::units)} }
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # Find the macros by master
@@ -73,12 +72,11 @@ if {$row_channel < 0 || $column_channel < 0} {
     error "floorplan: no room for the channels"
 }
 
-# Split what is left between the bands, north and south alike, west and east alike
+# Split what is left evenly between the bands, the west and south ones on the macro steps
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set west_band [snap [expr {($core_width - $columns_width) / 2}] $macro_step_x]
-set north_band [snap [expr {($core_height - $rows_height) / 2}] $row_height]
-set south_band [expr {floor(($core_height - $rows_height - $north_band) / $macro_step_y + 1e-9) * $macro_step_y}]
+set south_band [expr {round(($core_height - $rows_height) / 2 / $macro_step_y) * $macro_step_y}]
 set north_band [expr {$core_height - $rows_height - $south_band}]
 set east_band [expr {$core_width - $columns_width - $west_band}]
 foreach {band size} [list west $west_band east $east_band south $south_band north $north_band] {
@@ -137,6 +135,28 @@ foreach sram $srams {
 }
 puts "macros: every SRAM pin checked lies on an M4 track"
 
+# Close the layers under the top's wires over each macro where its abstract leaves them open
+proc covers_outline {master layer} {
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+            return 1
+        }
+    }
+    return 0
+}
+set added 0
+foreach inst [concat $tiles $srams] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    foreach layer [dict get $macro_blocked_layers [$master getName]] {
+        if {[covers_outline $master $layer]} continue
+        create_obstruction -layer $layer -region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        incr added
+    }
+}
+puts "macros: abstracts close [join [dict keys $macro_blocked_layers] { and }] on their layers, $added obstructions added"
+
 # Pins of the lane ports over the column of their tiles
 proc column_of_lane {lane} {
     expr {($lane % $::beat_lanes) / $::lanes_per_tile / $::tile_rows}
@@ -175,6 +195,28 @@ foreach entry $middle_pins {
     set_io_pin_constraint -pin_names $names -region $region
     lappend placed_ports {*}$names
     puts "pins: [llength $names] of $pattern on $region"
+}
+
+# Pins of the tile scan chains by the row of their tile
+set scan_names [dict create north {} south {}]
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+    set row [expr {$tile % $tile_rows == 0 ? "north" : "south"}]
+    for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
+        set bit [expr {$tile * $tile_scan_chains + $chain}]
+        foreach port [list scan_in\[$bit\] scan_out\[$bit\]] {
+            if {![llength [get_ports -quiet $port]]} {
+                error "pin plan: no port $port"
+            }
+            dict lappend scan_names $row $port
+            lappend placed_ports $port
+        }
+    }
+}
+dict for {row names} $scan_names {
+    lassign [dict get $tile_scan_pins $row] low high
+    set region [format "left:%.3f-%.3f" [expr {$low * $die_height}] [expr {$high * $die_height}]]
+    set_io_pin_constraint -pin_names $names -region $region
+    puts "pins: [llength $names] scan ports of the $row tiles on $region"
 }
 
 # Pins of the west edge

@@ -131,7 +131,10 @@ dict for {band boxes} $band_boxes {
 }
 puts "bands: $free cells left free"
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Place without timing weights. The bands already hold each block's logic near its pins, and the
+# timing-driven mode left its early buffer chains on the broadcast nets (18,000 buffers and -16 ps at
+# detailed placement, against 16,000 and +5 ps without it, over two seeds).
+global_placement -routability_driven -density $place_density
 
 # Take the regions away again, so that repair buffers and legalization may use any row
 foreach region [$block getRegions] {

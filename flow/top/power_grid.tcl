@@ -85,18 +85,21 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Write the feed points: each pad feeds the M9 straps under it, at points either side of its centre
-set feeds [open $build/power_sources.txt w]
-set points [dict create VDD 0 VSS 0]
+# Write the feed points as sign-off's power sources: each pad feeds the M9 straps under it, at points
+# either side of its centre
+set points [dict create VDD {} VSS {}]
 foreach bump $bumps {
     lassign $bump net x y
     foreach shift $bump_strap_offsets {
         foreach along $bump_feed_offsets {
-            puts $feeds [format "%s M9 %.3f %.3f" $net [expr {$x + $shift}] [expr {$y + $along}]]
-            dict incr points $net
+            dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {$x + $shift}] [expr {$y + $along}]]
         }
     }
 }
+set feeds [open $build/power_sources.toml w]
+foreach net {VDD VSS} {
+    puts $feeds "sources.$net = \[\n    [join [dict get $points $net] ",\n    "]\n\]"
+}
 close $feeds
-puts "power grid: every supply pin is connected; feed points VDD [dict get $points VDD], VSS [dict get $points VSS] in $build/power_sources.txt"
+puts "power grid: every supply pin is connected; feed points VDD [llength [dict get $points VDD]], VSS [llength [dict get $points VSS]] in $build/power_sources.toml"
 save_stage 3_power_grid
