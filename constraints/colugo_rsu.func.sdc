@@ -77,6 +77,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max 445 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
+# Reset pins, each against its own clock so that every input is clocked
+set_input_delay {*}$core_outside -max 445 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside -max 445 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+
 # The resets are asynchronous at their pins and enter through two-stage synchronizers, so they get a bound of
 # one core period and no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
