@@ -36,5 +36,6 @@ ci-equivalence: $(TILE_CI_ODB)
 ci-early-tile: $(TILE_CI_ODB)
 	$(SIGNOFF) run signoff/rsu_tile.toml --early $(TILE_CI_DEF)
 
-ci-early-top: $(TOP_BUILD)/synth/synth.v
-	$(SIGNOFF) run signoff/colugo_rsu.toml --early $(TOP_BUILD)/synth/synth.v
+# The top is judged against views of the placed tile
+ci-early-top: $(TOP_BUILD)/synth/synth.v tile-corner-views-top
+	$(SIGNOFF) run signoff/colugo_rsu.toml --early $(TOP_BUILD)/synth/synth.v -D tile_views=$(TOP_TILE_VIEWS)

@@ -4,7 +4,7 @@
 # the top's build folder, apart from the routed tile's hand-off views.
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
 TILE_LEF = $(TOP_TILE_VIEWS)/rsu_tile.lef
-TILE_LIB = $(TOP_TILE_VIEWS)/rsu_tile_SS.lib
+TILE_LIB = $(TOP_TILE_VIEWS)/rsu_tile.SS.lib
 
 # Tile views from the placed tile
 $(TOP_TILE_VIEWS)/views.key: $(TILE_BUILD)/6_detail_place.odb FORCE
@@ -17,6 +17,16 @@ $(TILE_LEF): $(TOP_TILE_VIEWS)/views.key
 
 $(TILE_LIB) $(TOP_TILE_VIEWS)/rsu_tile.v $(TOP_TILE_VIEWS)/rsu_tile_placed.spef: $(TILE_LEF)
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+# Typical and fast timing models of the placed tile, each in a session of its own
+TOP_TILE_CORNER_LIBS = $(TOP_TILE_VIEWS)/rsu_tile.TT.lib $(TOP_TILE_VIEWS)/rsu_tile.FF.lib
+$(TOP_TILE_CORNER_LIBS): $(TOP_TILE_VIEWS)/rsu_tile.%.lib: $(TILE_LEF) flow/top/tile_corner_view.tcl
+	@echo "== rsu_tile: $* view for the top"
+	@$(TILE_ENV) FLOW_VIEWS=$(TOP_TILE_VIEWS) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" \
+	    $(call layout_stage,flow/top/tile_corner_view.tcl,$(TOP_TILE_VIEWS)/corner_$*.log)
+
+.PHONY: tile-corner-views-top
+tile-corner-views-top: $(TILE_LIB) $(TOP_TILE_CORNER_LIBS)
 
 # Top stages, with the tiles and the scratchpad SRAMs as macros
 TOP_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) \

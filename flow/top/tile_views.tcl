@@ -37,5 +37,5 @@ if {$dropped == 0} {
 # Write the slow-corner timing model from the placed tile, clocks ideal as at the top's placement
 read_sdc $views/rsu_tile.views.sdc
 estimate_parasitics -placement
-write_timing_model -library_name rsu_tile_SS -cell_name rsu_tile $views/rsu_tile_SS.lib
-puts "views: $views/rsu_tile_SS.lib"
+write_timing_model -library_name rsu_tile_SS -cell_name rsu_tile $views/rsu_tile.SS.lib
+puts "views: $views/rsu_tile.SS.lib"
