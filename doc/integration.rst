@@ -124,13 +124,12 @@ The unit has 20 scan chains with full scan and synchronous reset. In
 
 Each tile chain holds 1,501 flops (``make scan-shift-tile``, which shifts a
 pattern through both chains of the stitched tile). The lengths of the top's
-chains are set when the top is stitched. In ``func`` the scan outputs show
-the last flop of each chain, which is a data register without reset, so 16
-of the 20 scan outputs are unknown after reset until data passes through
-them (``make xprop-tile-stitched`` fails on this). Do not rely on their value
-in ``func``. ``scan_en`` is also the test enable of every clock gate, and it
-holds both reset synchronizers' outputs off during shift. Hold it at 0 in
-``func``.
+chains are set when the top is stitched. Each scan output is driven by an
+AND of its chain's last flop and ``scan_en``, so it is 0 in ``func`` and
+carries the chain in ``shift``. The tile chains are gated inside the tile
+and the top's own chains at the top. ``scan_en`` is also the test enable of
+every clock gate, and it holds both reset synchronizers' outputs off during
+shift. Hold it at 0 in ``func``.
 
 Power
 -----

@@ -64,15 +64,41 @@ proc remove_dead_driver {net} {
     }
 }
 
-# Drive a scan output from the last flop of its chain, in place of the constant of the RTL
-proc drive_port {name net} {
+# Drive a scan output from the last flop of its chain, in place of the constant of the RTL. The flop is
+# gated with scan_en, because a chain may end on a register without reset and the port must not be
+# unknown after reset in functional mode. The gate sits at the port and is kept from repair.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    error "scan stitch: the design has no scan_en net"
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+proc drive_port {name bit net} {
     set bterm [$::block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     if {$old ne "NULL"} {
         remove_dead_driver $old
     }
-    $bterm connect $net
+
+    set gate [odb::dbInst_create $::block $::gate_master "scan_out_gate_$bit"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $::scan_enable
+    set output [odb::dbNet_create $::block "scan_out_gated_$bit"]
+    [$gate findITerm Y] connect $output
+    $bterm connect $output
+
+    # Place it at the port, inside the core
+    lassign [$bterm getFirstPinLocation] valid x y
+    if {!$valid} {
+        error "scan stitch: port $name has no pin"
+    }
+    set x [expr {max([$::core xMin], min($x, [$::core xMax] - [$::gate_master getWidth]))}]
+    set y [expr {max([$::core yMin], min($y, [$::core yMax] - [$::gate_master getHeight]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set_dont_touch [get_cells "scan_out_gate_$bit"]
 }
 
 # Group the scan flops by the clock that reaches them
@@ -120,8 +146,8 @@ dict for {clock bits} $chains_of_clock {
                 [$inst findITerm QN] connect $previous
             }
         }
-        drive_port "scan_out\[$bit\]" $previous
-        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+        drive_port "scan_out\[$bit\]" $bit $previous
+        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], out through scan_out_gate_$bit"
         lappend lengths [llength $members]
         incr stitched [llength $members]
     }

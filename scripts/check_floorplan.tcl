@@ -226,7 +226,8 @@ proc clock_root {iterm} {
     }
     return ""
 }
-# Follow a net through buffers and inverters to the scan inputs and scan output that it reaches
+# Follow a net through buffers, inverters and the scan_en gate of a scan output to the scan inputs and
+# scan output that it reaches
 proc scan_loads {net port} {
     set found {}
     set reached 0
@@ -240,9 +241,12 @@ proc scan_loads {net port} {
             foreach iterm [$current getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI"} {
                     lappend found $inst
-                } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^(BUF|INV)} $master] ||
+                          ([string match AND2* $master] && $pin eq "A" && [clock_root [$inst findITerm B]] eq "scan_en")} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend next_nets [$out getNet]

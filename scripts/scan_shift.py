@@ -230,6 +230,11 @@ class Cell:
                 return "buffer"
             if body in (f"~{source}", f"~({source})", f"!{source}"):
                 return "inverter"
+        if len(self.inputs) == 2 and len(self.outputs) == 1:
+            body = self.function.get(self.outputs[0], "").replace(" ", "").strip("()")
+            first, second = self.inputs
+            if body in (f"{first}&{second}", f"{second}&{first}"):
+                return "and"
         return "logic"
 
 
@@ -388,12 +393,35 @@ def trace_chains(design):
         members = set()
         inversions = 0
         clocks = set()
+        gate = None
         while True:
             result = design.trace(frames, net)
             kind, frames, item, extra = result
             inversions += extra
             if kind == "port":
                 break
+
+            # Pass the scan_en gate of the scan output, if there is one
+            if kind == "cell" and design.cells[item[0].cell].kind == "and" and not flops and gate is None:
+                instance = item[0]
+                gate = path_name(frames, instance)
+                enables = []
+                for pin in design.cells[instance.cell].inputs:
+                    source = design.trace(frames, instance.bit_pins.get(pin) or "1'b0")
+                    if source[0] == "port" and source[2] == "scan_en" and source[3] % 2 == 0:
+                        enables.append(pin)
+                if len(enables) != 1:
+                    problems.append(f"chain to {out_bit}: the gate {gate} at the scan output does not take "
+                                    f"scan_en on exactly one input")
+                    break
+                data = [pin for pin in design.cells[instance.cell].inputs if pin != enables[0]][0]
+                gate_pin = enables[0]
+                net = instance.bit_pins.get(data)
+                if net is None:
+                    problems.append(f"chain to {out_bit} is broken at {gate}: {data} is open")
+                    break
+                continue
+
             if kind != "cell" or design.cells[item[0].cell].kind != "scan_flop" or item[1] != "QN":
                 problems.append(f"chain to {out_bit} is broken after {len(flops)} flops: it reaches {describe(result)}")
                 break
@@ -428,7 +456,8 @@ def trace_chains(design):
             problems.append(f"chain to {out_bit} mixes clocks {sorted(clocks)}")
         flops.reverse()
         chains.append({"in": item, "out": out_bit, "flops": flops, "inversions": inversions,
-                       "clock": min(clocks) if clocks else None})
+                       "clock": min(clocks) if clocks else None, "gate": gate,
+                       "gate_pin": gate_pin if gate else None})
 
     # Check that every scan flop sits on exactly one chain
     starts = {}
@@ -509,6 +538,14 @@ def break_netlist(text, design, chains, how, report):
         name = gates[len(gates) // 2]
         report(f"break: SE of clock gate {name} tied low")
         target, new = "SE", "1'b0"
+    elif how == "enable":
+        own = [chain for chain in chains if chain["gate"] and "/" not in chain["gate"]]
+        if not own:
+            raise NetlistError("no scan output has a gate in the top module")
+        chain = own[0]
+        name = chain["gate"]
+        target, new = chain["gate_pin"], "1'b1"
+        report(f"break: scan_en input {target} of the gate {name} at {chain['out']} tied high")
     else:
         raise NetlistError(f"unknown break {how}")
 
@@ -533,7 +570,7 @@ def main():
     parser.add_argument("--harness", default=os.path.join(os.path.dirname(__file__), "scan_shift_harness.cpp"))
     parser.add_argument("--pattern", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--break", dest="break_how", choices=["link", "gate"])
+    parser.add_argument("--break", dest="break_how", choices=["link", "gate", "enable"])
     options = parser.parse_args()
 
     def report(message):
@@ -570,7 +607,8 @@ def main():
     chains, flop_count, problems = trace_chains(design)
     for chain in chains:
         report(f"chain {chain['in']} -> {chain['out']}: {len(chain['flops'])} flops on {chain['clock']}, "
-               f"{chain['inversions']} inversions, first {chain['flops'][0]}, last {chain['flops'][-1]}")
+               f"{chain['inversions']} inversions, first {chain['flops'][0]}, last {chain['flops'][-1]}, "
+               f"gate {chain['gate'] or 'none'}")
     for problem in problems[:20]:
         report(f"FAIL {problem}")
     if len(problems) > 20:
