@@ -59,3 +59,13 @@ derates and the 25 ps setup uncertainty in.
      - n/a
      - n/a
      - n/a
+   * - `r04 <r04-top-placement.rst>`_
+     - colugo_rsu (flat with tiles)
+     - detailed placement
+     - -6.2 (top), -12.4 (flat)
+     - -6.2 (top), -717.5 (flat)
+     - not repaired
+     - 113 (trial route)
+     - not routed
+     - 6,452 and 8 SRAMs, 8 tiles
+     - 39,649
