@@ -67,6 +67,13 @@ check equivalence make ci-equivalence
 check early-tile make ci-early-tile
 check early-top make ci-early-top
 
+# Scan shift through every chain of the stitched tile, and four-state reset of the top and the tile
+check scan-shift-tile make scan-shift-tile
+check scan-shift-bad-tile make scan-shift-bad-tile
+check xprop make xprop
+check xprop-bad make xprop-bad
+check xprop-tile-stitched make xprop-tile-stitched
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
