@@ -72,6 +72,7 @@ if {$scan_enable eq "NULL"} {
     error "scan stitch: the design has no scan_en net"
 }
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 
 proc drive_port {name bit net} {
@@ -87,7 +88,13 @@ proc drive_port {name bit net} {
     [$gate findITerm B] connect $::scan_enable
     set output [odb::dbNet_create $::block "scan_out_gated_$bit"]
     [$gate findITerm Y] connect $output
-    $bterm connect $output
+
+    # Drive the port through a buffer, as every switching port must be
+    set buffer [odb::dbInst_create $::block $::buffer_master "scan_out_buffer_$bit"]
+    [$buffer findITerm A] connect $output
+    set port_net [odb::dbNet_create $::block "scan_out_port_$bit"]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
 
     # Place it at the port, inside the core
     lassign [$bterm getFirstPinLocation] valid x y
@@ -98,7 +105,10 @@ proc drive_port {name bit net} {
     set y [expr {max([$::core yMin], min($y, [$::core yMax] - [$::gate_master getHeight]))}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells "scan_out_gate_$bit"]
+    set_dont_touch [get_cells "scan_out_buffer_$bit"]
 }
 
 # Group the scan flops by the clock that reaches them
