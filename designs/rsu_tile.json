@@ -55,6 +55,14 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=ops",
+      "+test=chains",
+      "+test=scratchpad",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring",
       "+test=workload"
     ]
   },
