@@ -53,6 +53,7 @@ clean-flow:
 # Further stages and the project's own checks
 -include flow/top.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
 -include scripts/scan.mk
 -include tests/xprop/xprop.mk
 
@@ -60,3 +61,4 @@ clean-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+-include scripts/own_checks.mk
