@@ -66,3 +66,46 @@ set max_slvt_share 0.32
 # Scan: two chains on clk, each a list of clock and port bit, stitched in a serpentine of 10-row bands
 set scan_chains {{clk 0} {clk 1}}
 set scan_band_um 2.7
+
+# Port buffers
+set port_buffer BUFx3_ASAP7_75t_L
+
+# Clock tree
+# The tree is estimated on M5, whose resistance per micron is under half of the kit's clock default. Its slew
+# aim holds at the slow corner, which leaves the typical corner well under 60 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 55
+set clock_max_skew 20
+
+# Repair margins
+# Flat timing at the top reads hold 4 to 6 ps worse than the tile alone, and the fast corner lost up to 2 ps
+# from global routing to extraction, so hold is repaired to 8 ps.
+set setup_margin 10
+set hold_margin 8
+
+# Global routing
+# A quarter of every layer is held back for the detailed router, as in the kit's flow.
+set layer_adjustment 0.25
+
+# Fill
+# Each flavour has its own fillers, because a gap must take the implant of the cells beside it.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Detailed routing
+set route_iterations 64
+set route_seed 0
+
+# Cells without logic, left out of the netlist view
+set physical_cells {}
+foreach flavour {L R SL} {
+    foreach cell {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend physical_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,7 @@
+# LEF abstract
+
+source flow/common.tcl
+load_stage 11_final
+
+# Block every layer that the tile uses over its whole area, so that the top routes across it on M7 alone
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/views/$level.lef

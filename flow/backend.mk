@@ -1,0 +1,88 @@
+# Lane tile back end, from the clock tree to the GDS and the hand-off views
+
+HANDOFF ?= build/rsu_tile
+HANDOFF_VIEWS = $(HANDOFF)/views
+SDC_SHIFT_rsu_tile = constraints/rsu_tile.shift.sdc
+PYTHON_EXE ?= python3
+
+# Cell layouts of every flavour, for the GDS merge
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+export CELL_GDS
+
+LAYOUT_OPTIONS = tools/layout_options.tcl
+BACKEND_COMMON = flow/corners.tcl $(SDC_SHIFT_rsu_tile) $(LAYOUT_OPTIONS)
+TILE_BACKEND_ENV = $(TILE_ENV) FLOW_OUT=$(HANDOFF) FLOW_SHIFT_SDC=$(SDC_SHIFT_rsu_tile) \
+    FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS)
+
+# One back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT)
+define backend_stage
+$(TILE_BUILD)/$(1).key: $(3) FORCE
+	@$(STAMP) $$@ $(3) flow/$(2).tcl flow/rsu_tile.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(SDC_FUNC_rsu_tile)
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).key
+	@echo "== rsu_tile: $(2)"
+	@mkdir -p $(HANDOFF)/reports
+	@$$(call timed,$(TILE_BACKEND_ENV) $$(call layout_stage,flow/$(2).tcl,$(TILE_BUILD)/$(1).log),$(1),$(TILE_BUILD))
+	@grep -E '^(tree|global route|final|fill|detailed route)[,:]' $(TILE_BUILD)/$(1).log || true
+endef
+
+$(eval $(call backend_stage,7_clock_tree,clock_tree,$(TILE_BUILD)/6_detail_place.odb))
+$(eval $(call backend_stage,8_global_route,global_route,$(TILE_BUILD)/7_clock_tree.odb))
+$(eval $(call backend_stage,9_fill,fill,$(TILE_BUILD)/8_global_route.odb))
+$(eval $(call backend_stage,10_detail_route,detail_route,$(TILE_BUILD)/9_fill.odb))
+$(eval $(call backend_stage,11_final,final,$(TILE_BUILD)/10_detail_route.odb))
+
+# The final stage writes the layout, the netlist, the parasitics and the constraints as it read them
+HANDOFF_FINAL_FILES = $(HANDOFF)/final.def $(HANDOFF)/final.odb $(HANDOFF_VIEWS)/rsu_tile.v \
+                      $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)
+$(HANDOFF_FINAL_FILES): $(TILE_BUILD)/11_final.odb ;
+
+# GDS merge
+$(HANDOFF)/final.gds: $(HANDOFF)/final.def flow/stream_gds.py
+	@echo "== rsu_tile: GDS"
+	@FLOW_TOP=rsu_tile FLOW_GDS_DEF=$< FLOW_GDS=$(HANDOFF)/partial.gds $(PYTHON_EXE) flow/stream_gds.py \
+	    > $(HANDOFF)/stream.log 2>&1 || { tail $(HANDOFF)/stream.log; rm -f $(HANDOFF)/partial.gds; exit 1; }
+	@mv $(HANDOFF)/partial.gds $@
+	@tail -2 $(HANDOFF)/stream.log
+
+# Picture of the routed tile
+$(HANDOFF)/reports/tile.png: $(HANDOFF)/final.def flow/picture.tcl
+	@FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ $(TILE_ENV) $(VIEWER) flow/picture.tcl > $(HANDOFF)/picture.log 2>&1 \
+	    || { tail $(HANDOFF)/picture.log; exit 1; }
+
+# LEF abstract
+$(HANDOFF_VIEWS)/rsu_tile.lef: $(TILE_BUILD)/11_final.odb flow/abstract.tcl
+	@echo "== rsu_tile: LEF abstract"
+	@$(TILE_BACKEND_ENV) $(call layout_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+
+# Constraints of the timing models. The input driver is left out, because write_timing_model would count it
+# into every arc, and the scan enable is left free, so that the top can time both modes from one model.
+$(HANDOFF)/model.sdc: $(SDC_FUNC_rsu_tile)
+	@mkdir -p $(HANDOFF)
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+# Liberty of each corner, each in a session of its own
+$(HANDOFF_VIEWS)/rsu_tile.%.lib: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.%.spef $(HANDOFF)/model.sdc flow/timing_model.tcl
+	@echo "== rsu_tile: timing model $*"
+	@$(TILE_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(HANDOFF)/model.sdc \
+	    $(call layout_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
+
+HANDOFF_VIEW_FILES = $(HANDOFF_VIEWS)/rsu_tile.lef $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib) \
+                  $(HANDOFF_VIEWS)/rsu_tile.v $(HANDOFF_VIEWS)/rsu_tile.func.sdc \
+                  $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)
+
+.PHONY: clock-tree-tile global-route-tile route-tile final-tile gds-tile handoff-views-tile backend-tile
+clock-tree-tile: $(TILE_BUILD)/7_clock_tree.odb
+global-route-tile: $(TILE_BUILD)/8_global_route.odb
+route-tile: $(TILE_BUILD)/10_detail_route.odb
+final-tile: $(HANDOFF)/final.def $(HANDOFF)/reports/tile.png
+gds-tile: $(HANDOFF)/final.gds
+handoff-views-tile: $(HANDOFF_VIEW_FILES)
+backend-tile: final-tile gds-tile handoff-views-tile
+
+# Sign-off of the routed tile
+.PHONY: signoff-tile-layout signoff-tile
+signoff-tile-layout: $(HANDOFF)/final.def $(HANDOFF)/final.gds
+	$(SIGNOFF) run signoff/rsu_tile.toml --only timing,layout --out build/signoff/tile-layout
+signoff-tile: $(HANDOFF)/final.def $(HANDOFF)/final.gds
+	$(SIGNOFF) run signoff/rsu_tile.toml --out build/signoff/tile-full
