@@ -69,3 +69,13 @@ derates and the 25 ps setup uncertainty in.
      - not routed
      - 6,452 and 8 SRAMs, 8 tiles
      - 39,649
+   * - `r05 <r05-tile-signoff.rst>`_
+     - rsu_tile
+     - routed, whole sign-off run
+     - +4.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 2,822
+     - 20,382
