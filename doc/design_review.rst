@@ -125,7 +125,9 @@ First review
      - Medium
      - Every tile registers the carry at its input. The latency counts the
        stage and is now 24 cycles.
-     - not yet covered: the top has not been placed
+     - run r04 (top placement, SS, ideal clocks): no path from the
+       sequencer into a tile fails; the carry unit's worst path has
+       +18.0 ps. Not yet covered after the clock tree.
    * - 12
      - A 215 um link with 550 ps of logic met 889 ps only at zero skew.
      - Medium
@@ -133,9 +135,10 @@ First review
        pins within 20 ps of each other.
      - partly: the tile port budgets (390 ps in, 714 ps out) at
        ``make place-tile``, 400 to 420 ps of logic after a link
-       input and 42.5 ps of worst slack on ideal clocks. Flat link
-       timing and the spread of the tile clock pins are not yet
-       covered.
+       input and 42.5 ps of worst slack on ideal clocks. Flat timing
+       of the placed top with the placed tiles (run r04) fails no
+       link or fill input. The spread of the tile clock pins is not
+       yet covered, because the top has no clock tree yet.
    * - 13
      - ``operand_ready`` could not come from the south band: 300 um from the
        ready copies to the north edge left no time within 355 ps.
@@ -143,10 +146,10 @@ First review
      - ``operand_ready`` is a north-band register whose next value does not
        depend on ``result_ready``, and the north-band ready copy is loaded
        straight from the pin.
-     - not yet covered: the top has not been placed. The ready
-       logic now also reads the ``result_ready`` pin (a slot that
-       frees at the next edge), so this path has to be timed
-       again.
+     - run r04: ``operand_ready`` has +35.3 ps at the top's
+       placement (SS, ideal clocks), with the ``result_ready`` pin
+       in its cone (a slot that frees at the next edge). Not yet
+       covered after the clock tree.
    * - 14
      - 400 x 300 um could not hold 54%: 66,000 um2 of tiles, SRAMs and top
        cells need about 122,000 um2 of core.
@@ -156,7 +159,10 @@ First review
        outline about 369 x 278 um.
      - partly: the tile at 58.0% after its floorplan and 58.8%
        after placement (``make place-tile``, ``make
-       ci-floorplan-check``). The top outline is not yet covered.
+       ci-floorplan-check``). The top, derived again from the real
+       tile at 368 x 277 um, is at 54.0% after its floorplan and
+       55.5% after placement, with channels of 11.7 and 11.9 um
+       (run r04).
    * - 15
      - ``wd_in`` driven straight from tile registers missed the SRAM's 55 ps
        of hold at FF by about 18 ps on 1,024 nets.
@@ -203,9 +209,9 @@ Second review
      - ``test=workload`` phase A (back-to-back fill and spill of one
        entry per warp with chained INT32 scans), warp_interval
        2.000. The bench also checks that ``operand_ready`` rises
-       only for a presented warp. Timing is not yet covered: the
-       top's synthesis estimate leaves -74 ps on
-       ``operand_ready_q``.
+       only for a presented warp. The top's synthesis estimate left
+       -74 ps on ``operand_ready_q``; after placement it has
+       +35.3 ps (run r04, ideal clocks).
    * - 18
      - The unit hung when the crossbar raised ``result_ready`` only after
        ``result_valid``.
