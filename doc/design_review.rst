@@ -35,7 +35,7 @@ First review
      - High
      - Slot = n x (L div 8n) + (L mod n).
      - ``test=scratchpad`` warps 0 to 23 at LANES_PER_TILE = 2.
-       Not yet covered at 1, which the RTL rejects, so only the
+       Not yet covered at 1, for which the RTL is not written, so only the
        model runs that map.
    * - 3
      - Reads and writes met on a bank: the even and odd phase rule broke for

@@ -529,7 +529,7 @@ start of the beat. The carries of a pass are:
 * The pass total is C(1) ⊕ total(1). It is the chain's new context, and it
   equals the value and empty flag of result lane 31 bit for bit.
 
-The RTL is built with LANES_PER_TILE = 2, and elaboration rejects 1. The
+The RTL is written for LANES_PER_TILE = 2 only, and is not built at 1. The
 model also supports LANES_PER_TILE = 1, at which a warp has four 8-lane
 beats, tile t owns lane t of each beat (warp lanes 8b+t), and L0 disappears.
 The levels then compute:
