@@ -80,7 +80,7 @@ set clock_max_slew 55
 set clock_max_skew 20
 
 # Repair margins
-# Flat timing at the top reads hold 4 to 6 ps worse than the tile alone, and the fast corner lost up to 2 ps
+# Flat timing at the top reads hold 4 to 6 ps worse than the tile alone, and the fast corner loses 1 to 3 ps
 # from global routing to extraction, so hold is repaired to 8 ps.
 set setup_margin 10
 set hold_margin 8

@@ -32,7 +32,7 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
-    # A macro's GDS carries its own copies of the kit cells: replace a cell read twice, so no shape doubles
+    # A macro's GDS carries its own copies of the kit cells, so a cell read twice is replaced and no shape doubles
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for gds in cell_gds:

@@ -16,14 +16,18 @@ set_layers
 estimate_parasitics -placement -spef_file $views/rsu_tile_placed.spef
 puts "views: $views/rsu_tile.v, $views/rsu_tile_placed.spef"
 
-# Copy the constraints without the input drivers. The timing model would otherwise count the
-# driving cell of the clock port into every arc, and the top drives the tile pins itself.
+# Copy the constraints without the input drivers and the case analysis. The timing model would
+# otherwise count the driving cell of the clock port into every arc, and with scan_en held it would
+# show the gated scan outputs as constants; the top sets both itself.
 set source [open $::env(FLOW_SDC)]
 set copy [open $views/rsu_tile.views.sdc w]
 set dropped 0
 foreach line [split [read $source] \n] {
     if {[string match set_driving_cell* [string trim $line]]} {
         incr dropped
+        continue
+    }
+    if {[string match set_case_analysis* [string trim $line]]} {
         continue
     }
     puts $copy $line
