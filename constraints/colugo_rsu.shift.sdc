@@ -50,11 +50,10 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Reset pins, each against its own clock so that every input is clocked
-set_input_delay {*}$core_outside -max 2000 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside -max 2000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# Reset pins, each clocked by its own domain so that every input is clocked. The arrival is 0 and not
+# counted from the tree, because the bound below ignores clock latency and would otherwise start late.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # The resets are asynchronous at their pins and enter through two-stage synchronizers, so they get a bound of
 # one core period and no hold check.
