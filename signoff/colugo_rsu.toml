@@ -1,4 +1,4 @@
-include = "signoff/colugo_rsu.limits.toml"
+include = ["signoff/colugo_rsu.limits.toml", "signoff/colugo_rsu.power.toml"]
 design = "designs/colugo_rsu.json"
 patience = 4
 
