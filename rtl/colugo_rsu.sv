@@ -141,12 +141,14 @@ module colugo_rsu
   rsu_ring_node u_ring_node (
     .ring_clk              (ring_clk),
     .ring_rst              (ring_reset),
+    .ring_reset_pin_n      (ring_rst_n),
     .ring_in_valid         (ring_in_valid),
     .ring_in_data          (ring_in_data),
     .ring_out_valid        (ring_out_valid),
     .ring_out_data         (ring_out_data),
     .clk                   (clk),
     .core_rst              (west_reset_q),
+    .reset_pin_n           (rst_n),
     .core_clock_gate_force (clock_gate_force),
     .core_accept_hold      (accept_hold),
     .core_format_error     (format_error),
@@ -169,6 +171,7 @@ module colugo_rsu
     .clk              (clk),
     .reset            (north_reset_q),
     .reset_ahead      (core_reset),
+    .reset_pin_n      (rst_n),
     .stall            (stall_north),
     .clock_gate_force (clock_gate_force),
     .scan_en          (scan_en),
@@ -214,6 +217,7 @@ module colugo_rsu
   rsu_sequencer u_sequencer (
     .clk               (clk),
     .reset             (east_reset_q),
+    .reset_pin_n       (rst_n),
     .stall             (stall_east),
     .clock_gate_force  (clock_gate_force),
     .scan_en           (scan_en),
@@ -246,6 +250,7 @@ module colugo_rsu
     .clk              (clk),
     .reset            (south_reset_q),
     .reset_ahead      (core_reset),
+    .reset_pin_n      (rst_n),
     .scan_en          (scan_en),
     .result_ready     (result_ready),
     .result_valid     (result_valid),
@@ -575,6 +580,7 @@ module colugo_rsu
   rsu_spad_bank u_bank0 (
     .clk              (clk),
     .reset            (tile_reset_q[0]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[0]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -598,6 +604,7 @@ module colugo_rsu
   rsu_spad_bank u_bank1 (
     .clk              (clk),
     .reset            (tile_reset_q[1]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[0]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -621,6 +628,7 @@ module colugo_rsu
   rsu_spad_bank u_bank2 (
     .clk              (clk),
     .reset            (tile_reset_q[2]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[1]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -644,6 +652,7 @@ module colugo_rsu
   rsu_spad_bank u_bank3 (
     .clk              (clk),
     .reset            (tile_reset_q[3]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[1]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -667,6 +676,7 @@ module colugo_rsu
   rsu_spad_bank u_bank4 (
     .clk              (clk),
     .reset            (tile_reset_q[4]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[2]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -690,6 +700,7 @@ module colugo_rsu
   rsu_spad_bank u_bank5 (
     .clk              (clk),
     .reset            (tile_reset_q[5]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[2]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -713,6 +724,7 @@ module colugo_rsu
   rsu_spad_bank u_bank6 (
     .clk              (clk),
     .reset            (tile_reset_q[6]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[3]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
@@ -736,6 +748,7 @@ module colugo_rsu
   rsu_spad_bank u_bank7 (
     .clk              (clk),
     .reset            (tile_reset_q[7]),
+    .reset_pin_n      (rst_n),
     .stall            (stall_column[3]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),

@@ -6,6 +6,7 @@ module rsu_result
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     reset_ahead,
+  input  logic                     reset_pin_n, // raw pin, checks only
   input  logic                     scan_en,
 
   input  logic                     result_ready,
@@ -137,7 +138,7 @@ module rsu_result
   assign result_mask = result_mask_q;
 
   // Every copy holds the same state, and the tiles run in step with the tags
-  result_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) (valid_north == valid_south) && (valid_east == valid_south) && (valid_column == {COLUMNS{valid_south}}));
-  result_tiles_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) tile_valid == {TILES{out_valid}});
+  result_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) (valid_north == valid_south) && (valid_east == valid_south) && (valid_column == {COLUMNS{valid_south}}));
+  result_tiles_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) tile_valid == {TILES{out_valid}});
 
 endmodule

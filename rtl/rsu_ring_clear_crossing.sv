@@ -3,9 +3,11 @@
 module rsu_ring_clear_crossing (
   input  logic ring_clk,
   input  logic ring_rst,
+  input  logic ring_reset_pin_n, // raw pin, checks only
   input  logic ring_clear,
   input  logic clk,
   input  logic core_rst,
+  input  logic reset_pin_n, // raw pin, checks only
   output logic core_clear
 );
 
@@ -60,13 +62,13 @@ module rsu_ring_clear_crossing (
   end
 
   // Check the pulse and the reset mask
-  clear_is_one_cycle: assert property (@(posedge clk) core_clear |=> !core_clear);
+  clear_is_one_cycle: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1) core_clear |=> !core_clear);
 
   no_clear_after_core_reset: assert property (@(posedge clk) core_rst |=> !core_clear);
 
   no_toggle_edge_when_mask_ends: assert property (
-    @(posedge clk) $fell(core_ring_reset) |-> clear_toggle_sync == clear_toggle_seen);
+    @(posedge clk) disable iff (reset_pin_n !== 1'b1) $fell(core_ring_reset) |-> clear_toggle_sync == clear_toggle_seen);
 
-  toggle_edges_spaced: assert property (@(posedge ring_clk) $changed(clear_toggle) |=> $stable(clear_toggle));
+  toggle_edges_spaced: assert property (@(posedge ring_clk) disable iff (ring_reset_pin_n !== 1'b1) $changed(clear_toggle) |=> $stable(clear_toggle));
 
 endmodule

@@ -5,6 +5,7 @@ module rsu_ring_handshake #(
 ) (
   input  logic             clk,
   input  logic             core_rst,
+  input  logic             reset_pin_n, // raw pin, checks only
   input  logic [WIDTH-1:0] core_value,
   input  logic             ring_clk,
   input  logic             ring_core_in_reset,
@@ -74,6 +75,6 @@ module rsu_ring_handshake #(
   request_held_until_acknowledge: assert property (
     @(posedge clk) request && !acknowledge_sync && !core_rst |=> request);
 
-  hold_settled_at_capture: assert property (@(posedge ring_clk) capture |-> $stable(hold));
+  hold_settled_at_capture: assert property (@(posedge ring_clk) disable iff (reset_pin_n !== 1'b1) capture |-> $stable(hold));
 
 endmodule

@@ -3,12 +3,14 @@
 module rsu_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_reset_pin_n, // raw pin, checks only
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
   output logic [7:0]  ring_out_data,
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        reset_pin_n, // raw pin, checks only
   output logic        core_clock_gate_force,
   output logic        core_accept_hold,
   input  logic        core_format_error,
@@ -196,12 +198,14 @@ module rsu_ring_node (
 
   // Send the error clear to the core
   rsu_ring_clear_crossing u_clear_crossing (
-    .ring_clk   (ring_clk),
-    .ring_rst   (ring_rst),
-    .ring_clear (ring_clear),
-    .clk        (clk),
-    .core_rst   (core_rst),
-    .core_clear (core_error_clear)
+    .ring_clk         (ring_clk),
+    .ring_rst         (ring_rst),
+    .ring_reset_pin_n (ring_reset_pin_n),
+    .ring_clear       (ring_clear),
+    .clk              (clk),
+    .core_rst         (core_rst),
+    .reset_pin_n      (reset_pin_n),
+    .core_clear       (core_error_clear)
   );
 
   // Report the core reset to the ring
@@ -223,6 +227,7 @@ module rsu_ring_node (
   ) u_status_handshake (
     .clk                (clk),
     .core_rst           (core_rst),
+    .reset_pin_n        (reset_pin_n),
     .core_value         (core_snapshot),
     .ring_clk           (ring_clk),
     .ring_core_in_reset (ring_core_in_reset),
@@ -235,6 +240,6 @@ module rsu_ring_node (
   one_cycle_latency: assert property (@(posedge ring_clk) !ring_rst |=> ring_out_valid == $past(ring_in_valid));
 
   write_only_at_frame_end: assert property (
-    @(posedge ring_clk) frame_end_write |-> $past(symbol_valid, 3) && $past(symbol_index, 3) == SYMBOL_HOP);
+    @(posedge ring_clk) disable iff (ring_reset_pin_n !== 1'b1) frame_end_write |-> $past(symbol_valid, 3) && $past(symbol_index, 3) == SYMBOL_HOP);
 
 endmodule

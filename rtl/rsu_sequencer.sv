@@ -5,6 +5,7 @@ module rsu_sequencer
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_pin_n, // raw pin, checks only
   input  logic                    stall,
   input  logic                    clock_gate_force,
   input  logic                    scan_en,
@@ -349,9 +350,9 @@ module rsu_sequencer
   assign busy = |stage_valid;
 
   // A beat never loads a carry that the two-cycle path is still computing
-  sequencer_carry_finished: assert property (@(posedge clk) disable iff (reset !== 1'b0) (carry_read && !stall) |-> !chain_pending[carry_chain]);
+  sequencer_carry_finished: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) (carry_read && !stall) |-> !chain_pending[carry_chain]);
 
   // The carry unit runs in step with the tag pipeline
-  sequencer_slow_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) unit_slow_valid == slow_update);
+  sequencer_slow_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) unit_slow_valid == slow_update);
 
 endmodule

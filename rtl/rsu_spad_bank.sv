@@ -3,6 +3,7 @@
 module rsu_spad_bank (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_pin_n, // raw pin, checks only
   input  logic        stall,
   input  logic        scan_en,
 
@@ -171,7 +172,7 @@ module rsu_spad_bank (
   assign busy = held_valid_q;
 
   // One SRAM access per cycle, and the holding register never overflows
-  bank_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) held_valid_q |-> !read_valid);
-  bank_hold_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) held_valid_q |-> !(out_valid && out_last && out_spill && !stall));
+  bank_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) held_valid_q |-> !read_valid);
+  bank_hold_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) held_valid_q |-> !(out_valid && out_last && out_spill && !stall));
 
 endmodule

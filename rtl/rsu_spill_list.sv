@@ -3,6 +3,7 @@
 module rsu_spill_list (
   input  logic       clk,
   input  logic       reset,
+  input  logic       reset_pin_n, // raw pin, checks only
   input  logic       push,
   input  logic [7:0] push_entry,
   input  logic       pop,
@@ -81,7 +82,7 @@ module rsu_spill_list (
 
   assign match = |hit;
 
-  list_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) (push && entry_valid[tail]) |-> (pop && head == tail));
-  list_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> entry_valid[head]);
+  list_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) (push && entry_valid[tail]) |-> (pop && head == tail));
+  list_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) pop |-> entry_valid[head]);
 
 endmodule

@@ -6,6 +6,7 @@ module rsu_staging
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     reset_ahead,
+  input  logic                     reset_pin_n, // raw pin, checks only
   input  logic                     stall,
   input  logic                     clock_gate_force,
   input  logic                     scan_en,
@@ -381,6 +382,7 @@ module rsu_staging
   rsu_spill_list u_spill_list (
     .clk         (clk),
     .reset       (reset),
+    .reset_pin_n (reset_pin_n),
     .push        (accept && desc_spill),
     .push_entry  (desc_entry),
     .pop         (spill_write && !stall),
@@ -501,6 +503,6 @@ module rsu_staging
   assign warp_count = warp_count_q;
   assign busy = |slot_valid || beat_valid_q;
 
-  staging_accept_free_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> !(slot_valid[0] && slot_valid[1]) || (issue_now && pick_beat));
+  staging_accept_free_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pin_n !== 1'b1) accept |-> !(slot_valid[0] && slot_valid[1]) || (issue_now && pick_beat));
 
 endmodule

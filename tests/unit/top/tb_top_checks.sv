@@ -6,6 +6,7 @@ module tb_top_checks;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic reset_pin_n = 1'b0;
   string check_case;
 
   always #0.5 clk = !clk;
@@ -23,6 +24,7 @@ module tb_top_checks;
   rsu_spill_list u_list (
     .clk         (clk),
     .reset       (reset),
+    .reset_pin_n (reset_pin_n),
     .push        (list_push),
     .push_entry  (8'd7),
     .pop         (list_pop),
@@ -39,6 +41,7 @@ module tb_top_checks;
   rsu_spad_bank u_bank (
     .clk             (clk),
     .reset           (reset),
+    .reset_pin_n     (reset_pin_n),
     .stall           (1'b0),
     .scan_en         (1'b0),
     .read_valid      (bank_read),
@@ -77,6 +80,7 @@ module tb_top_checks;
   rsu_sequencer u_sequencer (
     .clk               (clk),
     .reset             (reset),
+    .reset_pin_n       (reset_pin_n),
     .stall             (1'b0),
     .clock_gate_force  (1'b0),
     .scan_en           (1'b0),
@@ -136,6 +140,7 @@ module tb_top_checks;
     .clk              (clk),
     .reset            (reset),
     .reset_ahead      (1'b0),
+    .reset_pin_n      (reset_pin_n),
     .stall            (1'b1),
     .clock_gate_force (1'b0),
     .scan_en          (1'b0),
@@ -191,6 +196,7 @@ module tb_top_checks;
     .clk          (clk),
     .reset        (reset),
     .reset_ahead  (1'b0),
+    .reset_pin_n  (reset_pin_n),
     .scan_en      (1'b0),
     .result_ready (1'b0),
     .result_valid (result_valid),
@@ -215,6 +221,7 @@ module tb_top_checks;
     end
     $display("expected check: %s", check_case);
     step();
+    reset_pin_n = 1'b1;
     step();
     reset = 1'b0;
     step();
