@@ -79,3 +79,13 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 2,822
      - 20,382
+   * - `r06 <r06-tile-signoff-recorded.rst>`_
+     - rsu_tile
+     - routed, whole sign-off run, recorded
+     - +13.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 2,814
+     - 20,299
