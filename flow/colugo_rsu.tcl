@@ -155,3 +155,14 @@ set scan_band_um 2.7
 
 # Threshold flavours
 set max_slvt_share 0.32
+
+# Back end: fill and detailed routing reuse the tile's scripts. Decaps and fillers of each flavour, since a
+# gap takes the flavour of its row's implant.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+set route_iterations 64
+set route_seed 0

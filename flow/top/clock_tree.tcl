@@ -1,0 +1,262 @@
+# Top clock tree and repair
+
+source flow/common.tcl
+source flow/top/back_end.tcl
+load_corners 6_detail_place
+read_sdc $::env(FLOW_SDC)
+set_estimate_rc
+set_layers
+apply_tool_options
+set block [ord::get_db_block]
+
+# Buffer the ports, so that every switching port meets a cell of the top's own
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Take the SRAM clock pins off clk. The tree builder would put them on the tiles' trunk, about 190 ps ahead
+# of the registers, which costs the spill path into the SRAM that much setup.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set pin [$inst findITerm clk]
+        if {[[$pin getNet] getName] ne "clk"} {
+            error "clock tree: [$inst getName]/clk is not on clk"
+        }
+        $pin disconnect
+        lappend srams $inst
+    }
+}
+puts "clock tree: [llength $srams] SRAM clock pins taken off clk"
+
+# Build the trees of clk and ring_clk. The tiles' models give their clock latency, so the builder balances
+# the top's registers against the tile registers behind each tile clock pin.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising arrival at a pin (object or name) at the slow corner, in ps
+proc arrival {pin} {
+    if {![sta::is_object $pin]} {
+        set pin [get_pins $pin]
+    }
+    get_property $pin arrival_max_rise
+}
+
+# Mean, least and greatest arrival over a list of pins
+proc spread {pins} {
+    set values {}
+    set sum 0.0
+    foreach pin $pins {
+        lappend values [arrival $pin]
+        set sum [expr {$sum + [lindex $values end]}]
+    }
+    set values [lsort -real $values]
+    list [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]
+}
+
+# Collect the nets of the clk tree ahead of any clock gate, with the buffer that drives each
+proc ungated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] $output]
+                    lappend found {*}[ungated_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Even out the tile clock pins. A pin that comes in more than the window ahead of the latest gets a buffer in
+# front of it, of the size that brings it nearest the latest pin as the tree left it, and a second one if it
+# is still early. A buffer that would not bring the pin nearer is left out.
+proc tile_pin_arrivals {tiles} {
+    set arrivals {}
+    foreach tile $tiles {
+        dict set arrivals $tile [arrival [$tile getName]/clk]
+    }
+    return $arrivals
+}
+
+proc delay_tile_pin {tile name} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set pin [$tile findITerm clk]
+    set feed [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tile_delay_cells 0]] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set box [$pin getBBox]
+    $buffer setLocation [expr {[$box xMin] - 3 * $units}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+    return $buffer
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles $inst
+    }
+}
+set tile_delays {}
+set latest [tcl::mathfunc::max {*}[dict values [tile_pin_arrivals $tiles]]]
+foreach round {1 2} {
+    set arrivals [tile_pin_arrivals $tiles]
+    foreach tile $tiles {
+        if {[dict get $arrivals $tile] >= $latest - $tile_pin_window} continue
+        set buffer [delay_tile_pin $tile [$tile getName]_clock_delay_$round]
+        set best ""
+        foreach cell $tile_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {abs([arrival [$tile getName]/clk] - $latest)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        set gap [expr {$latest - [dict get $arrivals $tile]}]
+        if {$best_error >= $gap} {
+            set net [[$tile findITerm clk] getNet]
+            [$tile findITerm clk] disconnect
+            [$tile findITerm clk] connect [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts [format "clock tree: round %d, %s clock pin %.1f ps before the latest, left as it is" $round \
+                [$tile getName] $gap]
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        lappend tile_delays $buffer
+        puts [format "clock tree: round %d, %s clock pin %.1f ps before the latest, delayed by a %s" $round \
+            [$tile getName] $gap $best]
+    }
+    estimate_parasitics -placement
+}
+foreach buffer $tile_delays {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
+# Figures of the tree
+set tile_pins {}
+foreach tile $tiles {
+    lappend tile_pins [get_pins [$tile getName]/clk]
+}
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] ni [list $tile_master $sram_master]} {
+        lappend registers $pin
+    }
+}
+lassign [spread $tile_pins] tile_mean tile_low tile_high
+lassign [spread $registers] register_mean register_low register_high
+puts [format "clock tree: tile clock pins %.1f to %.1f ps (spread %.1f), %d clk registers %.1f to %.1f ps (mean %.1f)" \
+    $tile_low $tile_high [expr {$tile_high - $tile_low}] [llength $registers] $register_low $register_high $register_mean]
+
+# Hang each SRAM clock pin on a buffer beside it, fed from the tree net whose arrival brings the pin closest
+# to the tap's lead ahead of the registers. Each round corrects the choice by the delay it measured through
+# the buffer, and every SRAM keeps the best net of all rounds.
+set target [expr {$register_mean - $sram_tap_lead}]
+set units [$block getDefUnits]
+set candidates [ungated_nets [$block findNet clk]]
+set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
+foreach sram $srams {
+    set name [string map {. _} [$sram getName]]_clock_tap
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set box [[$sram findITerm clk] getBBox]
+    $buffer setLocation [expr {[$box xMin] - 3 * $units}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set taps $sram [dict create buffer $buffer through 20.0 best "" best_error ""]
+}
+
+proc connect_tap {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+foreach round {1 2 3} {
+    foreach sram $srams {
+        set tap [dict get $taps $sram]
+        set buffer [dict get $tap buffer]
+        lassign [$buffer getLocation] x y
+        set choice ""
+        foreach candidate $candidates {
+            lassign $candidate net driver
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+            if {$distance > $sram_tap_reach} continue
+            set error [expr {abs([arrival [[$driver getInst] getName]/Y] + [dict get $tap through] - $target)}]
+            if {$choice eq "" || $error < $choice_error} {
+                set choice $net
+                set choice_error $error
+            }
+        }
+        if {$choice eq ""} {
+            error "clock tree: no clk tree net within $sram_tap_reach um of [$sram getName]"
+        }
+        connect_tap $buffer $choice
+    }
+    estimate_parasitics -placement
+    foreach sram $srams {
+        set buffer [dict get $taps $sram buffer]
+        set driven [arrival [$sram getName]/clk]
+        set error [expr {abs($driven - $target)}]
+        dict set taps $sram through [expr {$driven - [arrival [$buffer getName]/A]}]
+        if {[dict get $taps $sram best] eq "" || $error < [dict get $taps $sram best_error]} {
+            dict set taps $sram best [[$buffer findITerm A] getNet]
+            dict set taps $sram best_error $error
+        }
+        puts [format "clock tree: round %d, %s clock %.1f ps, %.1f ps ahead of the registers, from %s" $round \
+            [$sram getName] $driven [expr {$register_mean - $driven}] [[[$buffer findITerm A] getNet] getName]]
+    }
+}
+foreach sram $srams {
+    connect_tap [dict get $taps $sram buffer] [dict get $taps $sram best]
+}
+foreach sram $srams {
+    set_dont_touch [get_cells [[dict get $taps $sram buffer] getName]]
+}
+detailed_placement
+global_connect
+
+# Read the constraints again, on wire estimates, so that port budgets follow the mean arrival of the tree
+estimate_parasitics -placement
+read_tree_constraints
+free_scan_enable
+report_corners "tree, before repair"
+
+# Repair slew and load, then setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners "tree, after repair"
+lassign [spread $tile_pins] tile_mean tile_low tile_high
+lassign [spread $registers] register_mean register_low register_high
+puts [format "tree: tile clock pins %.1f to %.1f ps (spread %.1f), clk registers %.1f to %.1f ps (mean %.1f)" \
+    $tile_low $tile_high [expr {$tile_high - $tile_low}] $register_low $register_high $register_mean]
+foreach sram $srams {
+    puts [format "tree: %s clock %.1f ps, %.1f ps ahead of the registers" [$sram getName] \
+        [arrival [$sram getName]/clk] [expr {$register_mean - [arrival [$sram getName]/clk]}]]
+}
+report_clock_skew
+save_stage 7_clock_tree

@@ -1,0 +1,72 @@
+# Top back end: clock tree to GDS, included by the Makefile after flow/top.mk and flow/backend.mk
+
+TOP_HANDOFF = build/colugo_rsu
+SDC_SHIFT_colugo_rsu = constraints/colugo_rsu.shift.sdc
+
+# The routed tile's hand-off. Its files are stamped but never made from here, because as prerequisites they
+# would pull the tile's back end into this build folder, which then writes the hand-off again.
+TOP_ROUTED_TILE_VIEWS ?= build/rsu_tile/views
+TOP_ROUTED_TILE_GDS ?= build/rsu_tile/final.gds
+TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.lef
+TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
+
+TOP_ROUTED_REPAIR = tools/routed_repair.tcl
+TOP_BACKEND_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_ROUTED_REPAIR) $(SDC_SHIFT_colugo_rsu) \
+    $(TOP_ROUTED_TILE_FILES)
+TOP_BACKEND_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) FLOW_OUT=$(TOP_HANDOFF) \
+    FLOW_TILE_VIEWS=$(TOP_ROUTED_TILE_VIEWS) FLOW_SHIFT_SDC=$(SDC_SHIFT_colugo_rsu) \
+    FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) FLOW_ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) \
+    FLOW_MACRO_LEFS="$(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" \
+    FLOW_MACRO_LIBS="$(SRAM_LIB) $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.SS.lib"
+
+# One top back-end stage: $(call top_backend_stage,STAGE,SCRIPT,INPUT)
+define top_backend_stage
+$(TOP_BUILD)/$(1).key: $(3) FORCE
+	@$(STAMP) $$@ $(3) flow/$(2).tcl flow/colugo_rsu.tcl $(FLOW_COMMON) $(TOP_BACKEND_COMMON) $(SDC_FUNC_colugo_rsu)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
+	@echo "== colugo_rsu: $(2)"
+	@mkdir -p $(TOP_HANDOFF)/reports
+	@$$(call timed,$(TOP_BACKEND_ENV) $$(call layout_stage,flow/$(2).tcl,$(TOP_BUILD)/$(1).log),$(1),$(TOP_BUILD))
+	@grep -E '^(clock tree|tree|global route|fill|detailed route|routed repair|final)[,:]' $(TOP_BUILD)/$(1).log || true
+endef
+
+$(eval $(call top_backend_stage,7_clock_tree,top/clock_tree,$(TOP_BUILD)/6_detail_place.odb))
+$(eval $(call top_backend_stage,8_global_route,top/global_route,$(TOP_BUILD)/7_clock_tree.odb))
+$(eval $(call top_backend_stage,9_fill,fill,$(TOP_BUILD)/8_global_route.odb))
+$(eval $(call top_backend_stage,10_detail_route,detail_route,$(TOP_BUILD)/9_fill.odb))
+$(eval $(call top_backend_stage,11_routed_repair,top/routed_repair,$(TOP_BUILD)/10_detail_route.odb))
+$(eval $(call top_backend_stage,12_final,top/final,$(TOP_BUILD)/11_routed_repair.odb))
+
+# The final stage writes the layout, the netlist and the parasitics
+TOP_FINAL_FILES = $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.odb $(TOP_HANDOFF)/colugo_rsu.v $(TOP_HANDOFF)/colugo_rsu.spef
+$(TOP_FINAL_FILES): $(TOP_BUILD)/12_final.odb ;
+
+# Merge the routed DEF with the kit's cells and the routed tile. The kit ships no layout for its fakeram, so
+# the SRAM cell stays empty, as sign-off expects of a macro without a GDS.
+$(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF)/final.def flow/stream_gds.py
+	@echo "== colugo_rsu: GDS"
+	@test -f $(TOP_ROUTED_TILE_GDS) || { echo "GDS: $(TOP_ROUTED_TILE_GDS) is missing"; exit 1; }
+	@FLOW_TOP=colugo_rsu FLOW_GDS_DEF=$< FLOW_GDS=$(TOP_HANDOFF)/partial.gds FLOW_GDS_ALLOW_EMPTY='fakeram_.*' \
+	    CELL_LEFS="$(CELL_LEFS) $(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" CELL_GDS="$(TOP_ROUTED_TILE_GDS) $(CELL_GDS)" \
+	    $(PYTHON_EXE) flow/stream_gds.py > $(TOP_HANDOFF)/stream.log 2>&1 \
+	    || { tail $(TOP_HANDOFF)/stream.log; rm -f $(TOP_HANDOFF)/partial.gds; exit 1; }
+	@mv $(TOP_HANDOFF)/partial.gds $@
+	@tail -2 $(TOP_HANDOFF)/stream.log
+
+# Picture of the routed top, supply wiring left out
+$(TOP_HANDOFF)/reports/top_routed.png: $(TOP_HANDOFF)/final.def flow/top/picture.tcl
+	@FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(TOP_BACKEND_ENV) $(VIEWER) flow/top/picture.tcl \
+	    > $(TOP_HANDOFF)/picture.log 2>&1 || { tail $(TOP_HANDOFF)/picture.log; exit 1; }
+
+.PHONY: clock-tree-top global-route-top route-top final-top gds-top backend-top signoff-top-slack
+clock-tree-top: $(TOP_BUILD)/7_clock_tree.odb
+global-route-top: $(TOP_BUILD)/8_global_route.odb
+route-top: $(TOP_BUILD)/10_detail_route.odb
+final-top: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/reports/top_routed.png
+gds-top: $(TOP_HANDOFF)/final.gds
+backend-top: final-top gds-top
+
+# Slack, electrical and clock checks of the routed top
+signoff-top-slack: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/colugo_rsu.toml --only slack,electrical,clocks --out build/signoff/top-slack
