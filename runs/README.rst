@@ -89,3 +89,13 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 2,814
      - 20,299
+   * - `r07 <r07-top-routed.rst>`_
+     - colugo_rsu
+     - routed, GDS
+     - -2.2
+     - -2.2
+     - +5.1 (FF)
+     - 0
+     - 0 (router)
+     - 7,940 and 8 SRAMs, 8 tiles
+     - 57,919
