@@ -56,8 +56,17 @@ arrival alone passed the 889 ps bound that ignores clock latency::
     PASS  clocks       16 of 16 items passed
     figures: hold_slack_ns=0.004749 clock_latency_ns=0.424 clock_skew_ns=0.0412 port_skew_ns=0.0238
 
-The constraints now give the reset pins an arrival of 0 on their own clock.
-The one end that still fails in run E is tile 5's scan output to
+The constraints now give the reset pins an arrival of 0 on their own clock,
+and the same sign-off run on run E passes all three groups::
+
+    PASS  electrical   13 of 13 items passed, 335 s
+    PASS  slack        36 of 36 items passed, 337 s
+    PASS  clocks       16 of 16 items passed, 1295 s
+    figures: period_ns=0.889 setup_slack_ns=0.014118 hold_slack_ns=0.004502
+
+with clock skew 40.5 ps, port skew 25.2 ps and clock slew 34.3 ps. Run E's
+flat skew is 68.6 ps at SS and 51.8 ps at FF. The one end that fails in the
+flow's own timing of run E is tile 5's scan output to
 ``scan_out[11]`` on the west edge (-2.2 ps): 264 um of wire against the
 445 ps budget of a scan port in the functional mode.
 
