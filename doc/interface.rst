@@ -207,6 +207,12 @@ the empty flag and bits 31 to 0 the value.
      - in
      - 1
      - Synchronous reset, active high, from the top's reset pipeline
+   * - ``reset_pin_n``
+     - in
+     - 1
+     - The top's raw ``rst_n`` pin. No logic reads it; it only enables the
+       tile's assertions, which must stay quiet until a reset has reached the
+       tile from a random start
    * - ``stall``
      - in
      - 1

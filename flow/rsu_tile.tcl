@@ -26,6 +26,7 @@ set pin_plan {
     {link_l3_in*      left   0.54 0.62}
     {clk              left   0.49 0.51}
     {rst              left   0.46 0.53}
+    {reset_pin_n      left   0.46 0.53}
     {stall            left   0.46 0.53}
     {clock_gate_force left   0.46 0.53}
     {link_l4_in*      left   0.38 0.45}

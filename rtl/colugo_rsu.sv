@@ -274,6 +274,7 @@ module colugo_rsu
   rsu_tile u_tile0 (
     .clk               (clk),
     .rst               (tile_reset_q[0]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[0]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd0),
@@ -312,6 +313,7 @@ module colugo_rsu
   rsu_tile u_tile1 (
     .clk               (clk),
     .rst               (tile_reset_q[1]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[0]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd1),
@@ -350,6 +352,7 @@ module colugo_rsu
   rsu_tile u_tile2 (
     .clk               (clk),
     .rst               (tile_reset_q[2]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[1]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd2),
@@ -388,6 +391,7 @@ module colugo_rsu
   rsu_tile u_tile3 (
     .clk               (clk),
     .rst               (tile_reset_q[3]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[1]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd3),
@@ -426,6 +430,7 @@ module colugo_rsu
   rsu_tile u_tile4 (
     .clk               (clk),
     .rst               (tile_reset_q[4]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[2]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd4),
@@ -464,6 +469,7 @@ module colugo_rsu
   rsu_tile u_tile5 (
     .clk               (clk),
     .rst               (tile_reset_q[5]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[2]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd5),
@@ -502,6 +508,7 @@ module colugo_rsu
   rsu_tile u_tile6 (
     .clk               (clk),
     .rst               (tile_reset_q[6]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[3]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd6),
@@ -540,6 +547,7 @@ module colugo_rsu
   rsu_tile u_tile7 (
     .clk               (clk),
     .rst               (tile_reset_q[7]),
+    .reset_pin_n       (rst_n),
     .stall             (stall_column[3]),
     .clock_gate_force  (clock_gate_force),
     .tile_index        (3'd7),

@@ -5,6 +5,7 @@ module rsu_tile
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    reset_pin_n, // raw pin, checks only
   input  logic                    stall,
   input  logic                    clock_gate_force,
   input  logic [2:0]              tile_index,
@@ -400,6 +401,7 @@ module rsu_tile
   rsu_totals u_totals (
     .clk             (root_clock),
     .rst             (rst),
+    .reset_pin_n     (reset_pin_n),
     .stall           (stall),
     .clock_gate_force(clock_gate_force),
     .scan_en         (scan_en),
@@ -418,20 +420,20 @@ module rsu_tile
   assign result_data = {l5_result[1][31:0], l5_result[0][31:0]};
 
   // Node pipelines in step with the valid line
-  a_l0_in_step: assert property (@(posedge clk) disable iff (rst) l0_valid == valid[STAGE_L1]);
-  a_l1_in_step: assert property (@(posedge clk) disable iff (rst) l1_valid == valid[STAGE_L2]);
-  a_l2_in_step: assert property (@(posedge clk) disable iff (rst) l2_valid == valid[STAGE_L3]);
-  a_l3_in_step: assert property (@(posedge clk) disable iff (rst) l3_valid == valid[STAGE_L4]);
-  a_l4_in_step: assert property (@(posedge clk) disable iff (rst) l4_valid == {2{valid[STAGE_TOTAL]}});
-  a_l5_in_step: assert property (@(posedge clk) disable iff (rst) l5_valid == {2{valid[STAGE_OUT]}});
+  a_l0_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l0_valid == valid[STAGE_L1]);
+  a_l1_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l1_valid == valid[STAGE_L2]);
+  a_l2_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l2_valid == valid[STAGE_L3]);
+  a_l3_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l3_valid == valid[STAGE_L4]);
+  a_l4_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l4_valid == {2{valid[STAGE_TOTAL]}});
+  a_l5_in_step: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) l5_valid == {2{valid[STAGE_OUT]}});
 
   // Stall holds the pipeline
-  a_stall_holds_valid: assert property (@(posedge clk) disable iff (rst) stall |=> $stable(valid));
-  a_stall_holds_carry: assert property (@(posedge clk) disable iff (rst)
+  a_stall_holds_valid: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) stall |=> $stable(valid));
+  a_stall_holds_carry: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1)
     stall && valid[STAGE_CARRY] |=> $stable({carry_value, carry_lane[0], carry_lane[1]}));
-  a_stall_holds_result: assert property (@(posedge clk) disable iff (rst)
+  a_stall_holds_result: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1)
     stall && result_valid |=> $stable({result_data, result_mask}));
-  a_stall_holds_total: assert property (@(posedge clk) disable iff (rst)
+  a_stall_holds_total: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1)
     stall && valid[STAGE_TOTAL] |=> $stable(beat_total));
 
 endmodule

@@ -5,6 +5,7 @@ module rsu_totals
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        reset_pin_n, // raw pin, checks only
   input  logic        stall,
   input  logic        clock_gate_force,
   input  logic        scan_en,
@@ -51,7 +52,7 @@ module rsu_totals
 
     assign lane_value[slot] = value;
 
-    a_stall_holds_lane: assert property (@(posedge clk) disable iff (rst) stall |=> $stable(value));
+    a_stall_holds_lane: assert property (@(posedge clk) disable iff (rst || reset_pin_n !== 1'b1) stall |=> $stable(value));
   end
 
   // Capture the beat's two lanes for a flush

@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reset_pin_n"]
+reason = "the top's raw reset pin enables only the tile's assertions, so that they stay quiet from a random start until the reset has reached the tile"

@@ -12,6 +12,7 @@ module xprop_tile_tb;
   // The reset comes from a top register, so it is synchronous; the other controls are idle
   logic clk = 1'b0;
   logic rst = 1'bx;
+  logic reset_pin_n;
   logic stall = 1'b0;
   logic clock_gate_force = 1'b0;
   logic [2:0] tile_index = 3'd5;
@@ -47,6 +48,9 @@ module xprop_tile_tb;
   logic result_valid;
   logic [63:0] result_data;
   logic [1:0] result_mask;
+
+  // The raw pin follows the reset; only the tile's assertions read it
+  assign reset_pin_n = !rst;
 
   rsu_tile dut (.*);
 

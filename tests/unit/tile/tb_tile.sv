@@ -43,6 +43,7 @@ module tb_tile;
     rsu_tile u_tile (
       .clk              (clk),
       .rst              (rst),
+      .reset_pin_n      (!rst),
       .stall            (stall),
       .clock_gate_force (clock_gate_force),
       .tile_index       (3'(t)),
