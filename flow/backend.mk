@@ -56,10 +56,12 @@ $(HANDOFF_VIEWS)/rsu_tile.lef: $(TILE_BUILD)/11_final.odb flow/abstract.tcl
 	@$(TILE_BACKEND_ENV) $(call layout_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
 # Constraints of the timing models. The input driver is left out, because write_timing_model would count it
-# into every arc, and the scan enable is left free, so that the top can time both modes from one model.
-$(HANDOFF)/model.sdc: $(SDC_FUNC_rsu_tile)
+# into every arc, and the scan enable is left free, so that the top can time both modes from one model. The
+# derates are left out too: the top derates the model's arcs itself, and a derated clock latency would make
+# the top balance its registers some 25 ps later than the tile's flops.
+$(HANDOFF)/model.sdc: $(SDC_FUNC_rsu_tile) flow/backend.mk
 	@mkdir -p $(HANDOFF)
-	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' -e '^set_timing_derate' $< > $@
 
 # Liberty of each corner, each in a session of its own
 $(HANDOFF_VIEWS)/rsu_tile.%.lib: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.%.spef $(HANDOFF)/model.sdc flow/timing_model.tcl
