@@ -55,6 +55,7 @@ clean-flow:
 -include flow/backend.mk
 -include flow/top_backend.mk
 -include scripts/scan.mk
+-include scripts/flat_timing.mk
 -include tests/xprop/xprop.mk
 
 # Continuous integration: model, sign-off function checks, tile flow, equivalence and early sign-off
@@ -62,3 +63,8 @@ clean-flow:
 ci:
 	bash scripts/ci.sh
 -include scripts/own_checks.mk
+
+# Full build of both levels to GDS, their sign-off and the project's own checks, outside CI
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh

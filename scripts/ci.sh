@@ -57,7 +57,7 @@ check model-cases python3 model/gen_cases.py --check
 
 # Sign-off: lock, design files, testbench and mutants on the RTL
 check signoff-function signoff_run "$LOGS/signoff-function.out" signoff/colugo_rsu.toml \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci-function
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function
 
 # Tile flow through global placement, its checks, equivalence and early sign-off
 check tile-place make ci-tile-place

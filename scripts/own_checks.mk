@@ -9,7 +9,18 @@ OWN_TILE_VIEWS ?= build/rsu_tile/views
 THREADS ?= 4
 PYTHON ?= python3
 
-# Netlists: the routed tile and the placed top until the top is routed
+# Top stage that the checks read: placed, or routed for the final netlist, database and parasitics
+OWN_TOP_STAGE ?= placed
+OWN_TOP_HANDOFF ?= build/colugo_rsu
+ifeq ($(OWN_TOP_STAGE),routed)
+OWN_TOP_NETLIST ?= $(OWN_TOP_HANDOFF)/colugo_rsu.v
+OWN_SKEW_TOP_DB ?= $(OWN_TOP_HANDOFF)/final.odb
+OWN_SKEW_TOP_SPEF_slow ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
+OWN_SKEW_TOP_SPEF_fast ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
+OWN_POWER_TOP_SPEF ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
+endif
+
+# Netlists: the routed tile, and the top of the chosen stage
 OWN_TILE_NETLIST ?= $(OWN_TILE_VIEWS)/rsu_tile.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_BUILD)/6_detail_place.v
 

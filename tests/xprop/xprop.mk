@@ -50,3 +50,13 @@ xprop-tile-stitched: $(TILE_BUILD)/5_scan_stitch.odb $(XPROP_CELL_MODELS)
 	@tools/xprop.sh $(XPROP_BUILD)/tile_stitched xprop_tile_tb $(TILE_BUILD)/5_scan_stitch.v $(XPROP_CELL_MODELS) \
 	    sim/asap7_icg.sv $(XPROP_BUILD)/tile_stitched/empty_cells.v tests/xprop/xprop_tile_tb.sv
 	@$(call xprop_verdict,$(XPROP_BUILD)/tile_stitched/xprop_tile_tb.log)
+
+# Final netlists of the top and the tile, as routed
+XPROP_FINAL_TOP ?= build/colugo_rsu/colugo_rsu.v
+XPROP_FINAL_TILE ?= build/rsu_tile/views/rsu_tile.v
+.PHONY: xprop-final
+xprop-final: $(XPROP_CELL_MODELS)
+	@test -f $(XPROP_FINAL_TOP) && test -f $(XPROP_FINAL_TILE) || { echo "xprop: the final netlists are missing"; exit 1; }
+	@tools/xprop.sh $(XPROP_BUILD)/final xprop_tb $(XPROP_FINAL_TOP) $(XPROP_FINAL_TILE) $(XPROP_CELL_MODELS) \
+	    $(XPROP_MODELS) tests/xprop/xprop_tb.sv
+	@$(call xprop_verdict,$(XPROP_BUILD)/final/xprop_tb.log)
