@@ -265,6 +265,27 @@ def inactive_segment_starts(cases):
             cases.scan(kind, format, function, chain=rng.randrange(4), active=~inactive, segment=segment)
 
 
+def cancellation_pair(bit):
+    """Operands of an f32 add, the larger one negative, whose rounder sum holds this bit alone.
+
+    Bits 0 and 1 never stand alone, because only operands at most one exponent apart cancel that far.
+    """
+    if bit == 2:
+        return 0xC0000000, 0x3FFFFFFF
+    if bit == 26:
+        return 0x80800000, 0x00000000
+    return 0xBF800000 | 1 << (bit - 3), ONE
+
+
+def single_bit_cancellations(cases):
+    # Start a segment at every even lane, so that each odd lane returns its tile's L0 sum as it is
+    pairs = [(small, big) for big, small in map(cancellation_pair, range(2, 18))]
+    pairs += [cancellation_pair(bit) for bit in range(11, 27)]
+    for first in (0, 16):
+        data = [value for pair in pairs[first:first + 16] for value in pair]
+        cases.scan(KIND_INCLUSIVE, FORMAT_F32, FUNCTION_ADD, segment=0x55555555, data=data)
+
+
 def build_ops(cases):
     rng = cases.rng
 
@@ -349,6 +370,10 @@ def build_ops(cases):
     cases.readback(200)
     cases.flush(201, desc_noise=descriptor(0, FORMAT_RESERVED, 7, chain=3, first=1, spill=1))
     cases.readback(201)
+
+    cases.group("f32 add in L0 cancelling to a single bit of the rounder sum, bits 2 to 26, "
+                "negative operand on either side")
+    single_bit_cancellations(cases)
 
 
 # Set chains
