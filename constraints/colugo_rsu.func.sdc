@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 # Hold the scan enable low: the scan flops take their functional data input.
 set_case_analysis 0 [get_ports scan_en]
 
+# Each tile gates its scan outputs with scan_en, which the tile's timing model does not show, so hold them
+# at 0 here as the top's own gates are.
+set_case_analysis 0 [get_pins u_tile*/scan_out*]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
