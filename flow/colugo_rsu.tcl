@@ -5,6 +5,9 @@
 set start_utilization 0.54
 set aspect_ratio [expr {4.0 / 3.0}]
 set core_margin 2.16
+
+# Core fixed at RTL freeze: the size that the starting utilization gave for the frozen netlist
+set frozen_core {363.420 272.700}
 set tile_columns 4
 set tile_rows 2
 set tile_master rsu_tile
@@ -149,8 +152,14 @@ set bump_feed_offsets {-4.0 4.0}
 # Placement
 set place_density 0.70
 
-# Scan: chains 16 to 18 on clk and 19 on ring_clk; bits 0 to 15 pass through the tiles
+# Scan: chains 16 to 18 on clk and 19 on ring_clk. Chains 0 to 15 run through the tiles, two a tile, and
+# take a share of the top's clk flops ahead of the tile, so that all 19 clk chains are equally long.
 set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
+for {set tile 0} {$tile < 8} {incr tile} {
+    for {set chain 0} {$chain < 2} {incr chain} {
+        lappend scan_chains [list clk [expr {2 * $tile + $chain}] u_tile$tile "scan_in\[$chain\]"]
+    }
+}
 set scan_band_um 2.7
 
 # Threshold flavours

@@ -58,6 +58,10 @@ set core_target [expr {($logic_area + $macro_area) / $start_utilization}]
 set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 
+# Keep the frozen core, and report the size that this netlist alone would give beside it
+puts [format "derived core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+lassign $frozen_core core_width core_height
+
 # Lay out the columns: tile, gap, bank, then a channel up to the next column
 set column_width [expr {$tile_width + $bank_gap + $sram_width}]
 set column_pitch [expr {floor(($column_width + $max_channel) / $macro_step_x) * $macro_step_x}]
