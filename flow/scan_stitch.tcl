@@ -111,15 +111,44 @@ proc drive_port {name bit net} {
     set_dont_touch [get_cells "scan_out_buffer_$bit"]
 }
 
-# Group the scan flops by the clock that reaches them
+# Count the flops of one chain inside a hardened block, from the block's netlist, in which each chain
+# takes an equal share of the scan flops
+proc block_chain_length {} {
+    if {![info exists ::block_chain_flops]} {
+        set text [exec cat $::env(FLOW_TILE_NETLIST)]
+        set ::block_chain_flops [regexp -all -line {^\s*SDFH\w+\s} $text]
+        if {$::block_chain_flops == 0} {
+            error "scan stitch: $::env(FLOW_TILE_NETLIST) has no scan flops"
+        }
+    }
+    expr {$::block_chain_flops / $::tile_scan_chains}
+}
+
+# Group the chains by clock. An entry {clock bit} runs from scan_in[bit] to scan_out[bit]; an entry
+# {clock bit instance pin} runs from scan_in[bit] into that block's scan input, and the block's own chain
+# carries it on to scan_out[bit], so it takes that many fewer flops here.
 set chains_of_clock {}
 foreach entry $scan_chains {
-    lassign $entry clock port_bit
-    dict lappend chains_of_clock $clock $port_bit
+    lassign $entry clock port_bit instance pin
+    set inside 0
+    set target ""
+    if {$instance ne ""} {
+        set inside [block_chain_length]
+        set target [[$block findInst $instance] findITerm $pin]
+        if {$target eq "NULL"} {
+            error "scan stitch: no pin $instance/$pin"
+        }
+        lassign [[$block findInst $instance] getLocation] x y
+    } else {
+        set bterm [$block findBTerm "scan_out\[$port_bit\]"]
+        lassign [$bterm getFirstPinLocation] valid x y
+    }
+    dict lappend chains_of_clock $clock [list $port_bit $inside $target $y]
 }
+
 set stitched 0
 set lengths {}
-dict for {clock bits} $chains_of_clock {
+dict for {clock chains} $chains_of_clock {
     set flops {}
     foreach inst [get_cells [all_registers -clock $clock -edge_triggered]] {
         set db_inst [$block findInst [get_full_name $inst]]
@@ -129,11 +158,29 @@ dict for {clock bits} $chains_of_clock {
     }
     set ordered [serpentine $flops]
     set count [llength $ordered]
-    set chains [llength $bits]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $count / $chains}]
-        set last [expr {($chain + 1) * $count / $chains - 1}]
-        set members [lrange $ordered $first $last]
+
+    # Share the flops so that every chain, with what it carries through a block, is equally long. The
+    # serpentine runs south to north, so the chains take their stretches in the order of their ends.
+    set chains [lsort -real -index 3 $chains]
+    set inside_total 0
+    foreach chain $chains {
+        incr inside_total [lindex $chain 1]
+    }
+    set total [expr {$count + $inside_total}]
+    set first 0
+    set carried 0
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        lassign [lindex $chains $index] bit inside target
+        set carried [expr {$carried + $inside}]
+        set end [expr {($index + 1) * $total / [llength $chains] - $carried}]
+        if {$index == [llength $chains] - 1} {
+            set end $count
+        }
+        set members [lrange $ordered $first [expr {$end - 1}]]
+        set first $end
+        if {[llength $members] == 0} {
+            error "scan stitch: chain $bit gets no flops of $clock"
+        }
 
         # Keep a synchronizer's first stage off the end of a chain
         set tail [lindex $members end]
@@ -146,8 +193,11 @@ dict for {clock bits} $chains_of_clock {
             lset members end $swap
         }
 
-        set bit [lindex $bits $chain]
+        # Take a block's scan input off the port, to hang it on the end of the chain
         set previous [net_of_port "scan_in\[$bit\]"]
+        if {$target ne ""} {
+            $target disconnect
+        }
         foreach inst $members {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
@@ -156,9 +206,15 @@ dict for {clock bits} $chains_of_clock {
                 [$inst findITerm QN] connect $previous
             }
         }
-        drive_port "scan_out\[$bit\]" $bit $previous
-        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], out through scan_out_gate_$bit"
-        lappend lengths [llength $members]
+        if {$target ne ""} {
+            $target connect $previous
+            set ending "into [[$target getInst] getName]/[[$target getMTerm] getName], $inside flops there"
+        } else {
+            drive_port "scan_out\[$bit\]" $bit $previous
+            set ending "out through scan_out_gate_$bit"
+        }
+        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], $ending"
+        lappend lengths [expr {[llength $members] + $inside}]
         incr stitched [llength $members]
     }
 }

@@ -30,7 +30,8 @@ tile-corner-views-top: $(TILE_LIB) $(TOP_TILE_CORNER_LIBS)
 
 # Top stages, with the tiles and the scratchpad SRAMs as macros
 TOP_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) \
-    FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" FLOW_MACRO_LIBS="$(SRAM_LIB) $(TILE_LIB)"
+    FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" FLOW_MACRO_LIBS="$(SRAM_LIB) $(TILE_LIB)" \
+    FLOW_TILE_NETLIST=$(TOP_TILE_VIEWS)/rsu_tile.v
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/synth.v $(TILE_LEF) $(TILE_LIB)
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),1_floorplan,top/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ENV)))
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),2_scan_swap,scan_swap,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV)))
