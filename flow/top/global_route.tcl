@@ -46,6 +46,12 @@ proc overflow {report} {
 if {[overflow $congestion] > 0} {
     puts "global route: [overflow $congestion] gcell edges over capacity after the incremental route, routing again"
     file delete -force $congestion
+
+    # Drop the incremental route's markers first: a route that stores none would write them again
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
     global_route -congestion_report_file $congestion
 }
 
