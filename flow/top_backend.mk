@@ -1,6 +1,6 @@
 # Top back end: clock tree to GDS, included by the Makefile after flow/top.mk and flow/backend.mk
 
-TOP_HANDOFF = build/colugo_rsu
+TOP_HANDOFF ?= build/colugo_rsu
 SDC_SHIFT_colugo_rsu = constraints/colugo_rsu.shift.sdc
 
 # The routed tile's hand-off. Its files are stamped but never made from here, because as prerequisites they

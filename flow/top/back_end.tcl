@@ -17,6 +17,156 @@ proc read_corner_libraries {} {
     set_dont_use $::dont_use
 }
 
+# Rising arrival at a pin (object or name) at the slow corner, in ps
+proc arrival {pin} {
+    if {![sta::is_object $pin]} {
+        set pin [get_pins $pin]
+    }
+    get_property $pin arrival_max_rise
+}
+
+# Mean, least and greatest arrival over a list of pins
+proc spread {pins} {
+    set values {}
+    set sum 0.0
+    foreach pin $pins {
+        lappend values [arrival $pin]
+        set sum [expr {$sum + [lindex $values end]}]
+    }
+    set values [lsort -real $values]
+    list [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]
+}
+
+# Instances of a master, in name order
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+# Collect the nets of the clk tree ahead of any clock gate, with the buffer that drives each
+proc ungated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] $output]
+                    lappend found {*}[ungated_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The delay buffer in front of a tile clock pin, or NULL
+proc tile_delay_buffer {tile} {
+    foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *_clock_delay* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc tile_delay_buffers {tiles} {
+    set found {}
+    foreach tile $tiles {
+        set buffer [tile_delay_buffer $tile]
+        if {$buffer ne "NULL"} {
+            lappend found $buffer
+        }
+    }
+    return $found
+}
+
+# Put a buffer in front of a tile clock pin, just west of it
+proc delay_tile_pin {tile name} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set pin [$tile findITerm clk]
+    set feed [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tile_delay_cells 0]] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set box [$pin getBBox]
+    $buffer setLocation [expr {[$box xMin] - 3 * $units}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+    return $buffer
+}
+
+# Take a tile's delay buffer out again
+proc remove_tile_delay {tile buffer} {
+    set net [[$tile findITerm clk] getNet]
+    set feed [[$buffer findITerm A] getNet]
+    [$tile findITerm clk] disconnect
+    [$tile findITerm clk] connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Even out the tile clock pins. A pin that comes in more than the window ahead of the latest gets a buffer in
+# front of it, or a new size of the buffer it has, whichever size brings it nearest the latest. A new buffer
+# that would not bring the pin nearer is taken out again. The script in update times each try, and the
+# buffers that changed are returned.
+proc even_tile_pins {tiles label update} {
+    set arrivals {}
+    foreach tile $tiles {
+        dict set arrivals $tile [arrival [$tile getName]/clk]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set changed {}
+    foreach tile $tiles {
+        set gap [expr {$latest - [dict get $arrivals $tile]}]
+        if {$gap <= $::tile_pin_window} continue
+        set buffer [tile_delay_buffer $tile]
+        set added [expr {$buffer eq "NULL"}]
+        if {$added} {
+            set buffer [delay_tile_pin $tile [$tile getName]_clock_delay_$label]
+            set best ""
+            set best_error $gap
+        } else {
+            unset_dont_touch [get_cells [$buffer getName]]
+            set best [[$buffer getMaster] getName]
+            set best_error $gap
+        }
+        foreach cell $::tile_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            uplevel #0 $update
+            set error [expr {abs([arrival [$tile getName]/clk] - $latest)}]
+            if {$error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            remove_tile_delay $tile $buffer
+            uplevel #0 $update
+            puts [format "clock tree: %s, %s clock pin %.1f ps before the latest, left as it is" $label \
+                [$tile getName] $gap]
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        uplevel #0 $update
+        set_dont_touch [get_cells [$buffer getName]]
+        lappend changed $buffer
+        puts [format "clock tree: %s, %s clock pin %.1f ps before the latest, %s %s, now %.1f ps" $label \
+            [$tile getName] $gap [expr {$added ? "delayed by a" : "its buffer now a"}] $best $best_error]
+    }
+    return $changed
+}
+
 # Port buffers
 set port_buffer BUFx3_ASAP7_75t_L
 
@@ -41,6 +191,8 @@ set tile_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 set sram_tap_buffer BUFx8_ASAP7_75t_L
 set sram_tap_lead 40.0
 set sram_tap_reach 80.0
+set sram_tap_tolerance 8.0
+set sram_tap_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Repair after the tree, with the tile's margins
 set setup_margin 10

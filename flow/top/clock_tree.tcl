@@ -35,115 +35,12 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Rising arrival at a pin (object or name) at the slow corner, in ps
-proc arrival {pin} {
-    if {![sta::is_object $pin]} {
-        set pin [get_pins $pin]
-    }
-    get_property $pin arrival_max_rise
-}
-
-# Mean, least and greatest arrival over a list of pins
-proc spread {pins} {
-    set values {}
-    set sum 0.0
-    foreach pin $pins {
-        lappend values [arrival $pin]
-        set sum [expr {$sum + [lindex $values end]}]
-    }
-    set values [lsort -real $values]
-    list [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]
-}
-
-# Collect the nets of the clk tree ahead of any clock gate, with the buffer that drives each
-proc ungated_nets {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend found [list [$output getNet] $output]
-                    lappend found {*}[ungated_nets [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Even out the tile clock pins. A pin that comes in more than the window ahead of the latest gets a buffer in
-# front of it, of the size that brings it nearest the latest pin as the tree left it, and a second one if it
-# is still early. A buffer that would not bring the pin nearer is left out.
-proc tile_pin_arrivals {tiles} {
-    set arrivals {}
-    foreach tile $tiles {
-        dict set arrivals $tile [arrival [$tile getName]/clk]
-    }
-    return $arrivals
-}
-
-proc delay_tile_pin {tile name} {
-    set block [ord::get_db_block]
-    set units [$block getDefUnits]
-    set pin [$tile findITerm clk]
-    set feed [$pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tile_delay_cells 0]] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    set box [$pin getBBox]
-    $buffer setLocation [expr {[$box xMin] - 3 * $units}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    $pin disconnect
-    $pin connect $net
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $feed
-    return $buffer
-}
-
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tile_master} {
-        lappend tiles $inst
-    }
-}
-set tile_delays {}
-set latest [tcl::mathfunc::max {*}[dict values [tile_pin_arrivals $tiles]]]
+# Even out the tile clock pins on the placement's estimates
+set tiles [instances_of $tile_master]
 foreach round {1 2} {
-    set arrivals [tile_pin_arrivals $tiles]
-    foreach tile $tiles {
-        if {[dict get $arrivals $tile] >= $latest - $tile_pin_window} continue
-        set buffer [delay_tile_pin $tile [$tile getName]_clock_delay_$round]
-        set best ""
-        foreach cell $tile_delay_cells {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set error [expr {abs([arrival [$tile getName]/clk] - $latest)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $cell
-                set best_error $error
-            }
-        }
-        set gap [expr {$latest - [dict get $arrivals $tile]}]
-        if {$best_error >= $gap} {
-            set net [[$tile findITerm clk] getNet]
-            [$tile findITerm clk] disconnect
-            [$tile findITerm clk] connect [[$buffer findITerm A] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            puts [format "clock tree: round %d, %s clock pin %.1f ps before the latest, left as it is" $round \
-                [$tile getName] $gap]
-            continue
-        }
-        $buffer swapMaster [[ord::get_db] findMaster $best]
-        lappend tile_delays $buffer
-        puts [format "clock tree: round %d, %s clock pin %.1f ps before the latest, delayed by a %s" $round \
-            [$tile getName] $gap $best]
-    }
-    estimate_parasitics -placement
+    even_tile_pins $tiles "round $round" {estimate_parasitics -placement}
 }
-foreach buffer $tile_delays {
+foreach buffer [tile_delay_buffers $tiles] {
     set_dont_touch [get_cells [$buffer getName]]
 }
 
@@ -196,16 +93,19 @@ foreach round {1 2 3} {
         set buffer [dict get $tap buffer]
         lassign [$buffer getLocation] x y
         set choice ""
-        foreach candidate $candidates {
-            lassign $candidate net driver
-            lassign [[$driver getInst] getLocation] driver_x driver_y
-            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
-            if {$distance > $sram_tap_reach} continue
-            set error [expr {abs([arrival [[$driver getInst] getName]/Y] + [dict get $tap through] - $target)}]
-            if {$choice eq "" || $error < $choice_error} {
-                set choice $net
-                set choice_error $error
+        foreach reach [list $sram_tap_reach [expr {2 * $sram_tap_reach}] [expr {3 * $sram_tap_reach}]] {
+            foreach candidate $candidates {
+                lassign $candidate net driver
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+                if {$distance > $reach} continue
+                set error [expr {abs([arrival [[$driver getInst] getName]/Y] + [dict get $tap through] - $target)}]
+                if {$choice eq "" || $error < $choice_error} {
+                    set choice $net
+                    set choice_error $error
+                }
             }
+            if {$choice ne "" && $choice_error <= $sram_tap_tolerance} break
         }
         if {$choice eq ""} {
             error "clock tree: no clk tree net within $sram_tap_reach um of [$sram getName]"

@@ -16,12 +16,56 @@ read_tree_constraints
 free_scan_enable
 report_corners "routed repair, before"
 
-# Repair and reroute with the layout tool's own routed repair, where the tools folder gives one
-if {[info exists ::env(FLOW_ROUTED_REPAIR)] && $::env(FLOW_ROUTED_REPAIR) ne ""} {
-    source $::env(FLOW_ROUTED_REPAIR)
-} else {
-    puts "routed repair: none given, the layout stays as routed"
+# Take the routed edits and the repair from the layout tool's hooks in the tools folder
+if {![info exists ::env(FLOW_ROUTED_REPAIR)] || $::env(FLOW_ROUTED_REPAIR) eq ""} {
+    error "routed repair: no hook for routed edits and repair is given"
 }
+source $::env(FLOW_ROUTED_REPAIR)
+
+# Even out the tile clock pins and the SRAM taps again on the extracted wires, which move the pins by up to
+# 25 ps against the placement's estimates that the tree was built on
+begin_routed_edits
+set tiles [instances_of $tile_master]
+set edited [even_tile_pins $tiles routed {}]
+
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] ni [list $tile_master $sram_master]} {
+        lappend registers $pin
+    }
+}
+set target [expr {[lindex [spread $registers] 0] - $sram_tap_lead}]
+foreach sram [instances_of $sram_master] {
+    set name [string map {. _} [$sram getName]]_clock_tap
+    set buffer [[ord::get_db_block] findInst $name]
+    set before [arrival [$sram getName]/clk]
+    if {abs($before - $target) <= $sram_tap_tolerance} continue
+    unset_dont_touch [get_cells [$buffer getName]]
+    set best [[$buffer getMaster] getName]
+    set best_error [expr {abs($before - $target)}]
+    foreach cell $sram_tap_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set error [expr {abs([arrival [$sram getName]/clk] - $target)}]
+        if {$error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    lappend edited $buffer
+    puts [format "routed repair: %s clock %.1f ps from the tap's aim, now %.1f ps with a %s" [$sram getName] \
+        [expr {abs($before - $target)}] $best_error $best]
+}
+foreach buffer $edited {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+finish_routed_edits
+read_tree_constraints
+free_scan_enable
+report_corners "routed repair, after the clock edits"
+
+# Repair setup and hold and reroute
+repair_on_routes
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
