@@ -114,7 +114,7 @@ The unit has 20 scan chains with full scan and synchronous reset. In
      - Contents
    * - ``scan_in[15:0]``
      - ``clk``
-     - A share of the top's core registers, then chain k of tile t, on bit
+     - Chain k of tile t, then a share of the top's core registers, on bit
        2t+k
    * - ``scan_in[18:16]``
      - ``clk``
@@ -126,7 +126,7 @@ The unit has 20 scan chains with full scan and synchronous reset. In
 Each tile chain holds 1,501 flops (``make scan-shift-tile``, which shifts a
 pattern through both chains of the stitched tile). When the top is
 stitched, its core registers are shared out so that the 19 ``clk`` chains
-are equally long: 272 top registers ahead of each tile chain and 1,773 in
+are equally long: 272 top registers after each tile chain and 1,773 in
 each of chains 16 to 18, so every ``clk`` chain takes 1,773 or 1,774 shift
 cycles. Chain 19 holds the 65 ring registers. Each scan output is driven by an
 AND of its chain's last flop and ``scan_en``, so it is 0 in ``func`` and

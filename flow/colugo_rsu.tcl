@@ -153,11 +153,11 @@ set bump_feed_offsets {-4.0 4.0}
 set place_density 0.70
 
 # Scan: chains 16 to 18 on clk and 19 on ring_clk. Chains 0 to 15 run through the tiles, two a tile, and
-# take a share of the top's clk flops ahead of the tile, so that all 19 clk chains are equally long.
+# go on through a share of the top's clk flops after the tile, so that all 19 clk chains are equally long.
 set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
 for {set tile 0} {$tile < 8} {incr tile} {
     for {set chain 0} {$chain < 2} {incr chain} {
-        lappend scan_chains [list clk [expr {2 * $tile + $chain}] u_tile$tile "scan_in\[$chain\]"]
+        lappend scan_chains [list clk [expr {2 * $tile + $chain}] u_tile$tile "scan_out\[$chain\]"]
     }
 }
 set scan_band_um 2.7

@@ -124,9 +124,10 @@ proc block_chain_length {} {
     expr {$::block_chain_flops / $::tile_scan_chains}
 }
 
-# Group the chains by clock. An entry {clock bit} runs from scan_in[bit] to scan_out[bit]; an entry
-# {clock bit instance pin} runs from scan_in[bit] into that block's scan input, and the block's own chain
-# carries it on to scan_out[bit], so it takes that many fewer flops here.
+# Group the chains by clock. An entry {clock bit} runs from scan_in[bit] to scan_out[bit]. An entry
+# {clock bit instance pin} continues the chain of a block, whose scan output pin it starts from, on to
+# scan_out[bit], so it takes that many fewer flops here. The block's scan input keeps its port, as in the
+# RTL, so that the block's pins stay equal to the synthesized netlist.
 set chains_of_clock {}
 foreach entry $scan_chains {
     lassign $entry clock port_bit instance pin
@@ -193,10 +194,11 @@ dict for {clock chains} $chains_of_clock {
             lset members end $swap
         }
 
-        # Take a block's scan input off the port, to hang it on the end of the chain
-        set previous [net_of_port "scan_in\[$bit\]"]
+        # Start from the port, or from the scan output of the block that the chain runs through first
         if {$target ne ""} {
-            $target disconnect
+            set previous [$target getNet]
+        } else {
+            set previous [net_of_port "scan_in\[$bit\]"]
         }
         foreach inst $members {
             [$inst findITerm SI] connect $previous
@@ -206,14 +208,12 @@ dict for {clock chains} $chains_of_clock {
                 [$inst findITerm QN] connect $previous
             }
         }
+        drive_port "scan_out\[$bit\]" $bit $previous
+        set starting ""
         if {$target ne ""} {
-            $target connect $previous
-            set ending "into [[$target getInst] getName]/[[$target getMTerm] getName], $inside flops there"
-        } else {
-            drive_port "scan_out\[$bit\]" $bit $previous
-            set ending "out through scan_out_gate_$bit"
+            set starting "after [[$target getInst] getName]/[[$target getMTerm] getName] with $inside flops, "
         }
-        puts "chain $bit on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], $ending"
+        puts "chain $bit on $clock: ${starting}[llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], out through scan_out_gate_$bit"
         lappend lengths [expr {[llength $members] + $inside}]
         incr stitched [llength $members]
     }
