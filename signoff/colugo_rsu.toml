@@ -42,6 +42,18 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset pin, two-stage synchronizer"
 
+# Crossings between the core and the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.mode", "u_ring_node.u_clear_crossing.clear_toggle", "u_ring_node.u_status_handshake.request", "u_ring_node.u_status_handshake.acknowledge", "u_ring_node.core_reset_status", "u_ring_node.u_clear_crossing.ring_reset_flag"]
+reason = "MODE bits, the STATUS clear toggle, the status handshake's request and acknowledge, and each domain's in-reset flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status_handshake.hold"]
+to = ["u_ring_node.u_status_handshake.ring_value"]
+reason = "the status word is held in the core domain while the request is up, and the ring captures it only on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,3 +65,8 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 macro_mw.fakeram_256x128 = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["operand_desc[21]", "operand_desc[22]", "operand_desc[23]", "operand_desc[24]", "operand_desc[25]", "operand_desc[26]", "operand_desc[27]", "operand_desc[28]", "operand_desc[29]", "operand_desc[30]", "operand_desc[31]"]
+reason = "descriptor bits 31 to 21 are reserved: the specification asks for 0 and the unit ignores them"
