@@ -204,9 +204,10 @@ set hold_margin_routed 2
 
 # Capacity that global routing holds back for the detailed router on each layer. With a quarter on every layer
 # the south band under tile 7 overflowed on about 40 gcell edges, all of them horizontal and all with free
-# tracks. Every east-west wire of that band has to stay in its 10.8 um, since the tiles block M1 to M6, and
-# of the values tried only these left no edge over capacity after repair.
-set layer_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+# tracks. Every east-west wire of that band has to stay in its 10.8 um, since the tiles block M1 to M6. With
+# 5% on every layer, one or two horizontal edges of that band still went over, again with free tracks, so
+# the horizontal layers hold nothing back.
+set layer_adjustments {M2 0.0 M3 0.05 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 
 # Taps, decaps and fillers have no logic and stay out of the netlist
 set physical_cells {}
