@@ -99,3 +99,13 @@ derates and the 25 ps setup uncertainty in.
      - 0 (router)
      - 7,940 and 8 SRAMs, 8 tiles
      - 57,919
+   * - `r08 <r08-tile-reset-pin.rst>`_
+     - rsu_tile
+     - routed, whole sign-off run
+     - +9.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 2,864
+     - 20,798
