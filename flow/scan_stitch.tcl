@@ -194,9 +194,13 @@ dict for {clock chains} $chains_of_clock {
             lset members end $swap
         }
 
-        # Start from the port, or from the scan output of the block that the chain runs through first
+        # Start from the port, or from the scan output of the block that the chain runs through first. The
+        # block's pin gets a net of its own, because its old net carries the port's name and would then
+        # stand for the port in the netlist beside the port's new driver.
         if {$target ne ""} {
-            set previous [$target getNet]
+            set previous [odb::dbNet_create $block "[[$target getInst] getName]_[string map {[ _ ] {}} [[$target getMTerm] getName]]"]
+            $target disconnect
+            $target connect $previous
         } else {
             set previous [net_of_port "scan_in\[$bit\]"]
         }
