@@ -66,6 +66,11 @@ report_corners "routed repair, after the clock edits"
 
 # Repair setup and hold and reroute
 repair_on_routes
+
+# Fill the gaps that the edits and the repair left in the rows, since a gap cuts the n-well off its taps.
+# Plain fillers have nothing on M1 but the rails, so they meet no routed wire.
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
+global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
