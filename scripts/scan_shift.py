@@ -401,24 +401,26 @@ def trace_chains(design):
             if kind == "port":
                 break
 
-            # Pass the scan_en gate of the scan output, if there is one
-            if kind == "cell" and design.cells[item[0].cell].kind == "and" and not flops and gate is None:
+            # Pass the scan_en gate of the scan output, and the gate at a block's scan output where the
+            # chain goes on at the top
+            if kind == "cell" and design.cells[item[0].cell].kind == "and":
                 instance = item[0]
-                gate = path_name(frames, instance)
+                name = path_name(frames, instance)
                 enables = []
                 for pin in design.cells[instance.cell].inputs:
                     source = design.trace(frames, instance.bit_pins.get(pin) or "1'b0")
                     if source[0] == "port" and source[2] == "scan_en" and source[3] % 2 == 0:
                         enables.append(pin)
                 if len(enables) != 1:
-                    problems.append(f"chain to {out_bit}: the gate {gate} at the scan output does not take "
-                                    f"scan_en on exactly one input")
+                    problems.append(f"chain to {out_bit}: the gate {name} does not take scan_en on exactly one input")
                     break
                 data = [pin for pin in design.cells[instance.cell].inputs if pin != enables[0]][0]
-                gate_pin = enables[0]
+                if not flops and gate is None:
+                    gate = name
+                    gate_pin = enables[0]
                 net = instance.bit_pins.get(data)
                 if net is None:
-                    problems.append(f"chain to {out_bit} is broken at {gate}: {data} is open")
+                    problems.append(f"chain to {out_bit} is broken at {name}: {data} is open")
                     break
                 continue
 
