@@ -59,13 +59,38 @@ $(TOP_HANDOFF)/reports/top_routed.png: $(TOP_HANDOFF)/final.def flow/top/picture
 	@FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(TOP_BACKEND_ENV) $(VIEWER) flow/top/picture.tcl \
 	    > $(TOP_HANDOFF)/picture.log 2>&1 || { tail $(TOP_HANDOFF)/picture.log; exit 1; }
 
-.PHONY: clock-tree-top global-route-top route-top final-top gds-top backend-top signoff-top-slack
+# Hand-off views: LEF abstract and constraints, then the Liberty of each corner, each in a session of its own
+TOP_VIEWS = $(TOP_HANDOFF)/views
+$(TOP_VIEWS)/colugo_rsu.lef: $(TOP_BUILD)/12_final.odb flow/top/abstract.tcl
+	@echo "== colugo_rsu: LEF abstract and constraints"
+	@$(TOP_BACKEND_ENV) $(call layout_stage,flow/top/abstract.tcl,$(TOP_HANDOFF)/abstract.log)
+
+$(TOP_VIEWS)/colugo_rsu.func.sdc: $(TOP_VIEWS)/colugo_rsu.lef
+	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+# Constraints of the timing models, without the input drivers, the case analysis and the derates, as for the tile
+$(TOP_HANDOFF)/model.sdc: $(SDC_FUNC_colugo_rsu) flow/top_backend.mk
+	@mkdir -p $(TOP_HANDOFF)
+	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' -e '^set_timing_derate' $< > $@
+
+$(TOP_VIEWS)/colugo_rsu.%.lib: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef $(TOP_HANDOFF)/model.sdc \
+        flow/top/timing_model.tcl
+	@echo "== colugo_rsu: timing model $*"
+	@mkdir -p $(TOP_VIEWS)
+	@$(TOP_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(TOP_HANDOFF)/model.sdc \
+	    $(call layout_stage,flow/top/timing_model.tcl,$(TOP_HANDOFF)/timing_model_$*.log)
+
+TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc \
+                 $(foreach corner,SS TT FF,$(TOP_VIEWS)/colugo_rsu.$(corner).lib)
+
+.PHONY: clock-tree-top global-route-top route-top final-top gds-top handoff-views-top backend-top signoff-top-slack
 clock-tree-top: $(TOP_BUILD)/7_clock_tree.odb
 global-route-top: $(TOP_BUILD)/8_global_route.odb
 route-top: $(TOP_BUILD)/10_detail_route.odb
 final-top: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/reports/top_routed.png
 gds-top: $(TOP_HANDOFF)/final.gds
-backend-top: final-top gds-top
+handoff-views-top: $(TOP_VIEW_FILES)
+backend-top: final-top gds-top handoff-views-top
 
 # Slack, electrical and clock checks of the routed top
 signoff-top-slack: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
