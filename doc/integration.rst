@@ -152,9 +152,11 @@ holds no beat. The unit takes this figure from the testbench's activity.
 Hand-off views
 --------------
 
-``make`` builds every level from the repository's own checkout and the
-installed tools. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and
-SDC for ``colugo_rsu``, with the tiles and SRAMs inside it.
+``make backend-tile`` and then ``make place-top backend-top`` build both
+levels from the repository's own checkout and the installed tools, and
+``make signoff`` does the same and signs them off. The views of
+``colugo_rsu`` land in ``build/colugo_rsu`` and those of the tile in
+``build/rsu_tile``.
 
 .. list-table::
    :header-rows: 1
@@ -163,26 +165,27 @@ SDC for ``colugo_rsu``, with the tiles and SRAMs inside it.
    * - View
      - Contents
    * - GDS
-     - Layout of ``colugo_rsu`` with the tile layouts merged in and the
-       SRAMs as the kit's abstracts
+     - ``final.gds``: layout of ``colugo_rsu`` with the tile layouts merged in;
+       the SRAM cells stay empty, since the kit has no layout for them
    * - LEF
-     - Abstract with pins on the north, south and west edges and the M9
-       supply straps
+     - ``views/colugo_rsu.lef``: abstract with pins on the north, south and
+       west edges, every layer up to M7 blocked over the whole area, and the
+       M9 supply straps
    * - Liberty
-     - Timing view of the unit
+     - ``views/colugo_rsu.SS.lib``, ``.TT.lib`` and ``.FF.lib``: timing
+       models of the unit, each written with that corner alone loaded, from
+       constraints without input drivers, case analysis or derates
    * - Netlist
-     - Routed netlist of each level
+     - ``colugo_rsu.v`` and ``build/rsu_tile/views/rsu_tile.v``: routed
+       netlists of the top and of the tile
    * - SPEF
-     - Extracted parasitics of each level
+     - ``colugo_rsu.spef`` and ``build/rsu_tile/views/rsu_tile.*.spef``:
+       extracted parasitics of each level (one set of extraction rules
+       serves every corner)
    * - SDC
-     - Constraints by mode (``constraints/colugo_rsu.func.sdc`` and
-       ``constraints/colugo_rsu.shift.sdc``)
-
-At present the flow reaches detailed placement of the tile and synthesis of
-the top (``make place-tile``, ``make synth-top``), and the tile's placed
-views for the top (``make views-tile``: LEF, slow-corner Liberty, netlist and
-placement parasitics). The routed views and the unit's own LEF and Liberty
-are not built yet.
+     - ``views/colugo_rsu.func.sdc`` as the timer holds it on the layout,
+       and the source constraints by mode (``constraints/colugo_rsu.func.sdc``
+       and ``constraints/colugo_rsu.shift.sdc``)
 
 The SRAM's timing view is typical only, so every timing and power figure
 that depends on it is an estimate.
