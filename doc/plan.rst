@@ -367,6 +367,13 @@ early tap turns that into about 22 ps of slack, at a cost of 40 ps of setup
 on the spill path, which runs from a register straight to the pin and has
 time to spare. The hold buffers that remain are in the cell estimates.
 
+The tree is built on the placement's wire estimates, and extraction moves
+the tile clock pins by up to 25 ps against them. The routed repair stage
+therefore evens out the tile pins and the SRAM taps again on the extracted
+wires, before its timing repair: an early tile pin gets a delay buffer or a
+new size of the one it has, and each SRAM tap buffer takes the size that
+brings its pin nearest the 40 ps lead.
+
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
 clocks run at 200 MHz. Each stage has a clock gate (``ICGx2_ASAP7_75t_L``
 behind ``rsu_clock_gate``), each tile a root gate, and every gate is forced
