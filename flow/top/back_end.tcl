@@ -133,7 +133,7 @@ proc even_tile_pins {tiles label update} {
         set buffer [tile_delay_buffer $tile]
         set added [expr {$buffer eq "NULL"}]
         if {$added} {
-            set buffer [delay_tile_pin $tile [$tile getName]_clock_delay_$label]
+            set buffer [delay_tile_pin $tile [$tile getName]_clock_delay_[string map {" " _} $label]]
             set best ""
             set best_error $gap
         } else {
