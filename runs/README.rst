@@ -109,3 +109,13 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 2,864
      - 20,798
+   * - `r09 <r09-top-final.rst>`_
+     - colugo_rsu
+     - routed, whole sign-off run
+     - +14.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 8,825 and 8 SRAMs, 8 tiles
+     - 63,519
