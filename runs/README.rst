@@ -119,3 +119,23 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 8,825 and 8 SRAMs, 8 tiles
      - 63,519
+   * - `r10 <r10-clean-build.rst>`_
+     - rsu_tile
+     - clean build, whole sign-off run
+     - +33.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 2,814
+     - 20,104
+   * - `r10 <r10-clean-build.rst>`_
+     - colugo_rsu
+     - clean build, whole sign-off run
+     - +8.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,470 and 8 SRAMs, 8 tiles
+     - 62,288
