@@ -103,3 +103,8 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 367.740 x 277.020 um, about 4:3, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 101872

@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze: 38.988 x 119.880 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4674
