@@ -27,43 +27,24 @@
     "sync": true
   },
   "bench": {
-    "top": "colugo_rsu_tb",
+    "top": "rsu_tile_tb",
     "files": [
-      "rtl/colugo_rsu.sv",
-      "rtl/rsu_carry_unit.sv",
-      "rtl/rsu_ready_copy.sv",
-      "rtl/rsu_reset_sync.sv",
-      "rtl/rsu_result.sv",
-      "rtl/rsu_ring_clear_crossing.sv",
-      "rtl/rsu_ring_handshake.sv",
-      "rtl/rsu_ring_node.sv",
-      "rtl/rsu_sequencer.sv",
-      "rtl/rsu_spad_bank.sv",
-      "rtl/rsu_spill_list.sv",
-      "rtl/rsu_staging.sv",
-      "rtl/rsu_sync.sv",
-      "sim/fakeram_256x128.sv",
-      "tb/colugo_rsu_tb.sv"
+      "tests/tile_bench/rsu_tile_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=ops",
-      "+test=chains",
-      "+test=scratchpad",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=ring",
-      "+test=workload"
+      "+tile=0 +seed=1",
+      "+tile=1 +seed=6",
+      "+tile=2 +seed=2",
+      "+tile=3 +seed=7",
+      "+tile=4 +seed=8",
+      "+tile=5 +seed=3",
+      "+tile=6 +seed=9",
+      "+tile=7 +seed=4",
+      "+test=workload +tile=7 +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

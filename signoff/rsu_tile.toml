@@ -42,9 +42,8 @@ what = "unread_input"
 names = ["reset_pin_n"]
 reason = "the top's raw reset pin enables only the tile's assertions, so that they stay quiet from a random start until the reset has reached the tile"
 
-# Single-tile bench with its own links, so that empty link values are seen at the tile's ports
-[[extra_bench]]
-top = "rsu_tile_tb"
-files = ["tests/tile_bench/rsu_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+tile=0 +seed=1", "+tile=2 +seed=2", "+tile=5 +seed=3", "+tile=7 +seed=4"]
+# Full-rate run of the tile's own bench, from a full pipeline to its last beat
+[power]
+workload = "test=workload,tile=7,seed=5"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

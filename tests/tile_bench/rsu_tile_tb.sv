@@ -10,9 +10,11 @@ module rsu_tile_tb;
   localparam int STAGE_LEVEL2 = 9;
   localparam int STAGE_PREFIX = 12;
   localparam int STAGE_TOTAL = 15;
+  localparam int STAGE_CAPTURE = 18;
   localparam int STAGE_OUT = 19;
 
-  localparam int TRAFFIC_CYCLES = 3000;
+  localparam int TRAFFIC_CYCLES = 4000;
+  localparam int LOAD_CYCLES = 2400;
   localparam int RESET_CYCLES = 24;
   localparam int IDLE_CYCLES = 6;
   localparam int ERROR_LIMIT = 8;
@@ -29,10 +31,12 @@ module rsu_tile_tb;
   localparam logic [2:0] FUNCTION_XOR = 3'd5;
 
   localparam logic [1:0] KIND_EXCLUSIVE = 2'd2;
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
 
   // Run options
+  string test_name = "traffic";
   int unsigned run_seed = 1;
   int unsigned tile_number = 0;
   real clk_period_ns = 0.889;
@@ -316,6 +320,7 @@ module rsu_tile_tb;
     logic [1:0] format;
     logic [2:0] func;
     logic [1:0] kind;
+    logic index;
     logic [1:0] active;
     logic [1:0] segment;
     logic [1:0] mask;
@@ -326,6 +331,7 @@ module rsu_tile_tb;
     logic [33:0] link3;
     logic [33:0] link4;
     logic [32:0] carry;
+    logic [63:0] flushed;
   } beat_t;
 
   typedef struct packed {
@@ -339,6 +345,7 @@ module rsu_tile_tb;
 
   bit slot_valid [0:STAGE_OUT];
   beat_t slot_beat [0:STAGE_OUT];
+  expected_t slot_expected [0:STAGE_OUT];
   beat_t next_beat;
   int beats_checked = 0;
   int empty_links = 0;
@@ -383,36 +390,117 @@ module rsu_tile_tb;
     return expected;
   endfunction
 
+  // Traffic mix, changed by the phases of a run
+  int flush_percent = 15;
+  int write_percent = 25;
+  bit writes_held = 1'b0;
+  bit corner_mode = 1'b0;
+  int forced_flush = -1;
+  int corner_beats = 0;
+
+  // Give a value that nearly cancels another, so that the difference starts at any bit
+  function automatic logic [31:0] near_negation(input logic [31:0] value);
+    logic [22:0] step;
+    step = 23'd1 << (random_word() % 23);
+    if (chance(50)) step = step | (23'(random_word()) & (step - 23'd1));
+    return {~value[31], value[30:23], chance(50) ? value[22:0] + step : value[22:0] - step};
+  endfunction
+
+  // Favour infinities and finite values close enough to an infinity to reach its significand
+  function automatic logic [31:0] corner_value();
+    case (random_word() % 4)
+      0: return {chance(50), 8'hFF, 23'd0};
+      1: return {chance(50), 8'(229 + random_word() % 26), 23'(random_word())};
+      default: return random_value();
+    endcase
+  endfunction
+
+  function automatic logic [33:0] corner_link(input logic [33:0] right);
+    if (chance(50)) return {chance(10), chance(10), near_negation(right[31:0])};
+    return {chance(10), chance(10), corner_value()};
+  endfunction
+
+  // Build an f32 add beat whose nodes see cancelling or infinite operands
+  task automatic draw_corner_beat();
+    next_beat.format = FORMAT_F32;
+    if (chance(80)) next_beat.func = FUNCTION_ADD;
+    next_beat.active = {!chance(10), !chance(10)};
+    next_beat.segment = {chance(5), chance(5)};
+    next_beat.data0 = corner_value();
+    next_beat.data1 = chance(50) ? near_negation(next_beat.data0) : corner_value();
+    corner_beats++;
+  endtask
+
+  // Work out the beat's expected outputs once, when it is presented
+  // A corner beat takes each link and its carry from the element that it meets, so the levels are
+  // worked out one at a time. There is a single call of the reference, to keep the compiled bench small.
+  expected_t next_expected;
+  int final_step = 4;
+
+  task automatic settle_beat();
+    beat_t probe;
+
+    for (int step = corner_mode ? 0 : final_step; step <= final_step; step++) begin
+      probe = next_beat;
+      if (step == 3) begin
+        probe.kind = 2'd0;
+        probe.carry = {1'b1, 32'd0};
+      end
+      next_expected = tile_expected(probe);
+      case (step)
+        0: next_beat.link1 = corner_link(next_expected.pair);
+        1: next_beat.link2 = corner_link(next_expected.level1);
+        2: begin
+          next_beat.link3 = corner_link(next_expected.level2);
+          next_beat.link4 = corner_link(chance(50) ? next_expected.pair : {2'b00, next_beat.data0});
+        end
+        3: next_beat.carry = {chance(10), near_negation(next_expected.data[32*(random_word()%2) +: 32])};
+        default: ;
+      endcase
+    end
+  endtask
+
   // Draw the next beat and present it
   task automatic present_beat(input bit valid);
-    logic [31:0] lane_data [4];
+    logic [31:0] other0;
+    logic [31:0] other1;
 
-    for (int lane = 0; lane < 4; lane++) lane_data[lane] = random_value();
     next_beat.format = 2'(random_word() % 3);
     next_beat.func = 3'(random_word() % 6);
-    next_beat.kind = 2'(random_word() % 3);
+    next_beat.kind = chance(flush_percent) ? KIND_FLUSH : 2'(random_word() % 3);
+    next_beat.index = chance(50);
+    if (forced_flush >= 0) begin
+      next_beat.kind = KIND_FLUSH;
+      next_beat.index = forced_flush[0];
+    end
     next_beat.active = {chance(60), chance(60)};
     next_beat.segment = {chance(25), chance(25)};
     next_beat.mask = 2'(random_word());
+    next_beat.data0 = random_value();
+    next_beat.data1 = random_value();
     next_beat.link1 = random_element(40);
     next_beat.link2 = random_element(40);
     next_beat.link3 = random_element(40);
     next_beat.link4 = random_element(40);
     next_beat.carry = {chance(40), random_value()};
+    next_beat.flushed = '0;
+    if (corner_mode && valid) draw_corner_beat();
+    settle_beat();
 
+    // Put the operands on the port that the fill bit selects, and noise on the other
+    other0 = random_value();
+    other1 = random_value();
     beat_valid = valid;
-    beat_index = chance(50);
+    beat_index = next_beat.index;
     beat_kind = next_beat.kind;
     beat_format = next_beat.format;
     beat_function = next_beat.func;
     beat_fill = chance(30);
-    beat_data = {lane_data[1], lane_data[0]};
-    fill_data = {lane_data[3], lane_data[2]};
+    beat_data = beat_fill ? {other1, other0} : {next_beat.data1, next_beat.data0};
+    fill_data = beat_fill ? {next_beat.data1, next_beat.data0} : {other1, other0};
     beat_active = next_beat.active;
     beat_segment = next_beat.segment;
     beat_mask = next_beat.mask;
-    next_beat.data0 = beat_fill ? lane_data[2] : lane_data[0];
-    next_beat.data1 = beat_fill ? lane_data[3] : lane_data[1];
   endtask
 
   // Drive each link and the carry for the beat that reads it, and noise elsewhere
@@ -424,22 +512,83 @@ module rsu_tile_tb;
     carry_in = slot_valid[STAGE_TOTAL] ? slot_beat[STAGE_TOTAL].carry : {chance(40), random_value()};
   endtask
 
+  // Totals lanes as the tile must hold them
+  logic [31:0] totals [32];
+  int flushes_checked = 0;
+  int writes_taken = 0;
+  int idle_writes = 0;
+  int capture_writes = 0;
+
+  function automatic logic [4:0] own_lane(input int slot);
+    return 5'(16 * (slot / 2) + 2 * tile_number + slot % 2);
+  endfunction
+
+  // Pick a lane to write: the tile's own, one that a flush near its capture reads, or any
+  function automatic logic [4:0] random_lane();
+    int stage;
+    stage = STAGE_CAPTURE - 2 + int'(random_word() % 2);
+    if (slot_valid[stage] && slot_beat[stage].kind == KIND_FLUSH && chance(50))
+      return 5'(16 * slot_beat[stage].index + 2 * tile_number + random_word() % 2);
+    if (chance(50)) return own_lane(random_word() % 4);
+    return 5'(random_word());
+  endfunction
+
+  // Drive the two totals write ports, now and then both at one lane
+  task automatic drive_totals();
+    logic [4:0] lane0;
+    logic [4:0] lane1;
+
+    lane0 = random_lane();
+    lane1 = chance(15) ? lane0 : random_lane();
+    total_write_valid = writes_held ? 2'b00 : {chance(write_percent), chance(write_percent)};
+    total_write_lane = {lane1, lane0};
+    total_write_value = {random_value(), random_value()};
+  endtask
+
   // Move the model along at a clock edge
   bit [STAGE_OUT:0] arrived;
 
   task automatic advance();
+    logic [4:0] base;
+    bit tile_empty;
+
+    tile_empty = !beat_valid && !clock_gate_force;
+    for (int stage = 0; stage <= STAGE_OUT; stage++) if (slot_valid[stage]) tile_empty = 1'b0;
     arrived = '0;
     if (rst) begin
       for (int stage = 0; stage <= STAGE_OUT; stage++) slot_valid[stage] = 1'b0;
+      for (int lane = 0; lane < 32; lane++) totals[lane] = '0;
     end
     else if (!stall) begin
       for (int stage = STAGE_OUT; stage > 0; stage--) begin
         slot_valid[stage] = slot_valid[stage-1];
         slot_beat[stage] = slot_beat[stage-1];
+        slot_expected[stage] = slot_expected[stage-1];
       end
       slot_valid[0] = beat_valid;
       slot_beat[0] = next_beat;
+      slot_expected[0] = next_expected;
       for (int stage = 0; stage <= STAGE_OUT; stage++) arrived[stage] = slot_valid[stage];
+
+      // Capture a flush beat's lanes before this edge's writes land
+      for (int stage = STAGE_CAPTURE - 1; stage <= STAGE_CAPTURE; stage++) begin
+        if (slot_valid[stage] && slot_beat[stage].kind == KIND_FLUSH) begin
+          base = 5'(16 * slot_beat[stage].index + 2 * tile_number);
+          if (stage == STAGE_CAPTURE) slot_beat[stage].flushed = {totals[base + 5'd1], totals[base]};
+          for (int port = 0; port < 2; port++)
+            if (total_write_valid[port] && total_write_lane[5*port+1 +: 4] == base[4:1])
+              capture_writes++;
+        end
+      end
+
+      // Write port 1 first, so that port 0 wins a shared lane
+      for (int port = 1; port >= 0; port--) begin
+        if (total_write_valid[port]) begin
+          totals[total_write_lane[5*port +: 5]] = total_write_value[32*port +: 32];
+          writes_taken++;
+          if (tile_empty) idle_writes++;
+        end
+      end
     end
   endtask
 
@@ -481,23 +630,20 @@ module rsu_tile_tb;
     if (result_valid !== slot_valid[STAGE_OUT])
       fail($sformatf("result_valid %b, expected %b", result_valid, slot_valid[STAGE_OUT]));
 
-    expected = tile_expected(slot_beat[STAGE_PAIR]);
-    check_element("link_l1_out", STAGE_PAIR, link_l1_out, expected.pair, last_l1);
-    expected = tile_expected(slot_beat[STAGE_LEVEL1]);
-    check_element("link_l2_out", STAGE_LEVEL1, link_l2_out, expected.level1, last_l2);
-    expected = tile_expected(slot_beat[STAGE_LEVEL2]);
-    check_element("link_l3_out", STAGE_LEVEL2, link_l3_out, expected.level2, last_l3);
-    expected = tile_expected(slot_beat[STAGE_PREFIX]);
-    check_element("link_l4_out", STAGE_PREFIX, link_l4_out, expected.prefix, last_l4);
-    expected = tile_expected(slot_beat[STAGE_TOTAL]);
-    check_element("beat_total", STAGE_TOTAL, beat_total, expected.lane1, last_total);
+    check_element("link_l1_out", STAGE_PAIR, link_l1_out, slot_expected[STAGE_PAIR].pair, last_l1);
+    check_element("link_l2_out", STAGE_LEVEL1, link_l2_out, slot_expected[STAGE_LEVEL1].level1, last_l2);
+    check_element("link_l3_out", STAGE_LEVEL2, link_l3_out, slot_expected[STAGE_LEVEL2].level2, last_l3);
+    check_element("link_l4_out", STAGE_PREFIX, link_l4_out, slot_expected[STAGE_PREFIX].prefix, last_l4);
+    check_element("beat_total", STAGE_TOTAL, beat_total, slot_expected[STAGE_TOTAL].lane1, last_total);
 
     if (slot_valid[STAGE_PAIR] && arrived[STAGE_PAIR] && slot_beat[STAGE_PAIR].link1[32]) empty_links++;
 
     beat = slot_beat[STAGE_OUT];
-    expected = tile_expected(beat);
+    expected = slot_expected[STAGE_OUT];
+    if (beat.kind == KIND_FLUSH) expected.data = beat.flushed;
     if (slot_valid[STAGE_OUT] && arrived[STAGE_OUT]) begin
       beats_checked++;
+      if (beat.kind == KIND_FLUSH) flushes_checked++;
       if (result_data !== expected.data || result_mask !== beat.mask)
         fail($sformatf("result %h mask %b, expected %h mask %b (format %0d function %0d kind %0d)",
                        result_data, result_mask, expected.data, beat.mask, beat.format, beat.func, beat.kind));
@@ -515,14 +661,35 @@ module rsu_tile_tb;
     last_mask = result_mask;
   endtask
 
-  // Run one cycle: present inputs, take the edge, check
+  // Ask for one cycle and wait for it
+  // The test sequences only post their requests here, and a single process runs every cycle, because
+  // each call of a task that waits is compiled again where it is called.
+  bit request_reset;
+  int request_beat_percent;
+  int request_stall_percent;
+  bit request_force;
+  int cycles_requested = 0;
+  int cycles_run = 0;
+
   task automatic cycle(input bit reset, input int beat_percent, input int stall_percent, input bit force_gates);
-    rst = reset;
-    reset_pin_n = !reset;
-    stall = chance(stall_percent);
-    clock_gate_force = force_gates;
-    present_beat(chance(beat_percent));
+    request_reset = reset;
+    request_beat_percent = beat_percent;
+    request_stall_percent = stall_percent;
+    request_force = force_gates;
+    cycles_requested++;
+    wait (cycles_run == cycles_requested);
+  endtask
+
+  // Run each requested cycle: present inputs, take the edge, check
+  always begin
+    wait (cycles_run < cycles_requested);
+    rst = request_reset;
+    reset_pin_n = !request_reset;
+    stall = chance(request_stall_percent);
+    clock_gate_force = request_force;
+    present_beat(chance(request_beat_percent));
     drive_links();
+    drive_totals();
 
     @(posedge clk);
     edge_rst = rst;
@@ -540,14 +707,80 @@ module rsu_tile_tb;
       last_data = result_data;
       last_mask = result_mask;
     end
-  endtask
+    cycles_run++;
+  end
 
   // Reset with changing inputs, then idle with the gates closed
   // Reset is held until the driven inputs have flushed every stage. A stage that loads once too often
   // after the reset shows at the ports only when its registers differ from the stage before.
   task automatic reset_then_idle();
+    writes_held = 1'b0;
     for (int count = 0; count < RESET_CYCLES; count++) cycle(1'b1, 50, 20, chance(50));
+    writes_held = 1'b1;
     for (int count = 0; count < IDLE_CYCLES; count++) cycle(1'b0, 0, 20, 1'b0);
+  endtask
+
+  // Flush both halves with no write since the reset, so that every lane must read 0
+  task automatic flush_after_reset();
+    for (int index = 0; index < 2; index++) begin
+      forced_flush = index;
+      do cycle(1'b0, 100, 0, 1'b0); while (!slot_valid[0] || slot_beat[0].kind != KIND_FLUSH);
+    end
+    forced_flush = -1;
+    for (int count = 0; count < STAGE_CAPTURE + 2; count++) cycle(1'b0, 50, 10, 1'b0);
+    writes_held = 1'b0;
+  endtask
+
+  // Mixed traffic with stalls, forced gates, sparse flush-heavy windows and a reset halfway
+  task automatic run_traffic();
+    reset_then_idle();
+    flush_after_reset();
+    for (int count = 0; count < TRAFFIC_CYCLES; count++) begin
+      if (count == TRAFFIC_CYCLES / 2) begin
+        $display("[%0t] reset with beats in flight, %0d beats checked", $time, beats_checked);
+        reset_then_idle();
+        flush_after_reset();
+      end
+      corner_mode = (count / 200) % 4 == 2;
+      case ((count / 200) % 4)
+        1: begin
+          flush_percent = 60;
+          write_percent = 10;
+          cycle(1'b0, 8, 10, 1'b0);
+        end
+        3: begin
+          flush_percent = 15;
+          write_percent = 25;
+          cycle(1'b0, 70, 10, 1'b1);
+        end
+        default: begin
+          flush_percent = 15;
+          write_percent = 25;
+          cycle(1'b0, 70, 10, 1'b0);
+        end
+      endcase
+    end
+  endtask
+
+  // Full rate: a beat in every cycle, no stall, totals written on both ports
+  // The window opens once the pipeline is full and closes at the last beat, and gives the tile's power.
+  task automatic run_workload();
+    real load_start_ns;
+    real load_end_ns;
+
+    reset_then_idle();
+    flush_after_reset();
+    for (int count = 0; count < STAGE_OUT + 4; count++) cycle(1'b0, 0, 0, 1'b0);
+    flush_percent = 12;
+    write_percent = 50;
+    for (int count = 0; count < LOAD_CYCLES; count++) begin
+      if (count == STAGE_OUT + 1) load_start_ns = $realtime;
+      cycle(1'b0, 100, 0, 1'b0);
+    end
+    load_end_ns = $realtime;
+    $display("[%0t] full-rate load of %0d cycles, %0d beats checked", $time, LOAD_CYCLES, beats_checked);
+    $display("FIGURE load_start_ns %.1f", load_start_ns);
+    $display("FIGURE load_end_ns %.1f", load_end_ns);
   endtask
 
   // Generate the clock
@@ -567,31 +800,37 @@ module rsu_tile_tb;
   end
 
   initial begin
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("tile=%d", tile_number));
     random_state ^= run_seed * 32'h9E37_79B9 + tile_number;
     if (random_state == 0) random_state = 1;
     tile_index = 3'(tile_number);
     for (int stage = 0; stage <= STAGE_OUT; stage++) slot_valid[stage] = 1'b0;
-    $display("[%0t] tile %0d seed %0d, clk period %.3f ns", $time, tile_number, run_seed, clk_period_ns);
+    $display("[%0t] test %s, tile %0d seed %0d, clk period %.3f ns", $time, test_name, tile_number, run_seed,
+             clk_period_ns);
 
-    // Start from a reset
-    reset_then_idle();
-
-    // Send traffic, with the force on in one window of four and a reset halfway
-    for (int count = 0; count < TRAFFIC_CYCLES; count++) begin
-      if (count == TRAFFIC_CYCLES / 2) begin
-        $display("[%0t] reset with beats in flight, %0d beats checked", $time, beats_checked);
-        reset_then_idle();
+    case (test_name)
+      "traffic": run_traffic();
+      "workload": run_workload();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
       end
-      cycle(1'b0, 70, 10, (count / 200) % 4 == 3);
-    end
+    endcase
 
     // Drain the pipeline
+    corner_mode = 1'b0;
+    flush_percent = 15;
+    write_percent = 25;
     for (int count = 0; count < STAGE_OUT + 4; count++) cycle(1'b0, 0, 10, 1'b0);
 
-    $display("[%0t] %0d beats checked, %0d with an empty L1 link", $time, beats_checked, empty_links);
-    if (beats_checked < TRAFFIC_CYCLES / 2) fail($sformatf("only %0d beats reached the output", beats_checked));
+    $display("[%0t] %0d beats checked, %0d with an empty L1 link, %0d flushes, %0d corner beats", $time,
+             beats_checked, empty_links, flushes_checked, corner_beats);
+    $display("[%0t] %0d totals writes, %0d to an idle tile, %0d at a flush capture edge or the edge before", $time,
+             writes_taken, idle_writes, capture_writes);
+    if (beats_checked < TRAFFIC_CYCLES / 3) fail($sformatf("only %0d beats reached the output", beats_checked));
+    if (flushes_checked < 40) fail($sformatf("only %0d flush beats reached the output", flushes_checked));
     finish_run();
   end
 
