@@ -57,12 +57,14 @@ clean-flow:
 -include scripts/scan.mk
 -include scripts/flat_timing.mk
 -include tests/xprop/xprop.mk
+-include scripts/handoff.mk
 
 # Continuous integration: model, sign-off function checks, tile flow, equivalence and early sign-off
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
 -include scripts/own_checks.mk
+-include scripts/power_report.mk
 
 # Full build of both levels to GDS, their sign-off and the project's own checks, outside CI
 .PHONY: signoff
