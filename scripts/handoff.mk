@@ -1,0 +1,151 @@
+# Hand-off views of both levels, included by the Makefile after flow/top_backend.mk
+
+DELIVERY ?= build/handoff
+DELIVERY_SCRATCH ?= build/h_handoff
+DELIVERY_LEVELS = rsu_tile colugo_rsu
+DELIVERY_CORNERS = SS TT FF
+DELIVERY_MODES = func shift
+STA ?= sta
+RUN ?=
+
+# Commit of the sources, dirty when a tracked file has changed or an untracked one is not ignored. A run
+# without RUN is named by the date and the short commit when the manifest is written.
+DELIVERY_COMMIT = $(shell git rev-parse HEAD)$(shell test -z "$$(git status --porcelain)" || echo -dirty)
+DELIVERY_RUN = $(or $(RUN),$(shell date -u +%Y-%m-%d)-$(shell git rev-parse --short HEAD))
+
+# Files of each level, relative to the delivery
+delivery_names = $(addprefix $(1)/$(1).,gds lef $(foreach corner,$(DELIVERY_CORNERS),$(corner).lib) v \
+                 $(foreach corner,$(DELIVERY_CORNERS),$(corner).spef) $(foreach mode,$(DELIVERY_MODES),$(mode).sdc))
+DELIVERY_NAMES = $(foreach level,$(DELIVERY_LEVELS),$(call delivery_names,$(level)))
+
+# Copy a view into the delivery: $(call delivery_copy,TARGET,SOURCE)
+define delivery_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@.part && mv $$@.part $$@
+	@echo "handoff: $$@"
+endef
+
+# Copy mode constraints without the library name of the input driver, which names one corner's library
+# and would not resolve in a session that loads another corner: $(call delivery_sdc,TARGET,SOURCE)
+define delivery_sdc
+$(1): $(2) scripts/handoff.mk
+	@mkdir -p $$(@D)
+	@sed -E 's/^set_driving_cell -library [^ ]+ /set_driving_cell /' $$< > $$@.part && mv $$@.part $$@
+	@echo "handoff: $$@"
+endef
+
+# Lane tile views
+TILE_DELIVERY = $(DELIVERY)/rsu_tile
+$(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.gds,$(HANDOFF)/final.gds))
+$(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.lef,$(HANDOFF_VIEWS)/rsu_tile.lef))
+$(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.v,$(HANDOFF_VIEWS)/rsu_tile.v))
+$(foreach corner,$(DELIVERY_CORNERS),\
+    $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).lib,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib))\
+    $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).spef,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)))
+$(eval $(call delivery_sdc,$(TILE_DELIVERY)/rsu_tile.func.sdc,$(HANDOFF_VIEWS)/rsu_tile.func.sdc))
+$(eval $(call delivery_sdc,$(TILE_DELIVERY)/rsu_tile.shift.sdc,$(DELIVERY_SCRATCH)/rsu_tile.shift.sdc))
+
+# Write the tile's shift constraints as the timer holds them on the extracted layout, like the functional
+# ones of the final stage
+$(DELIVERY_SCRATCH)/rsu_tile.shift.sdc: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.SS.spef \
+        $(SDC_SHIFT_rsu_tile) flow/handoff_sdc.tcl
+	@echo "handoff: rsu_tile shift constraints"
+	@mkdir -p $(@D)
+	@$(TILE_BACKEND_ENV) FLOW_HANDOFF_SETTINGS=flow/corners.tcl FLOW_HANDOFF_STAGE=11_final \
+	    FLOW_HANDOFF_SPEF=$(HANDOFF_VIEWS)/rsu_tile.SS.spef FLOW_HANDOFF_MODE_SDC=$(SDC_SHIFT_rsu_tile) FLOW_HANDOFF_SDC=$@ \
+	    $(call layout_stage,flow/handoff_sdc.tcl,$(DELIVERY_SCRATCH)/rsu_tile.shift.log)
+
+# Top views. The one extraction of the top is delivered under each corner's name, as the tile's is.
+TOP_DELIVERY = $(DELIVERY)/colugo_rsu
+$(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.gds,$(TOP_HANDOFF)/final.gds))
+$(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.lef,$(TOP_VIEWS)/colugo_rsu.lef))
+$(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.v,$(TOP_HANDOFF)/colugo_rsu.v))
+$(foreach corner,$(DELIVERY_CORNERS),\
+    $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).lib,$(TOP_VIEWS)/colugo_rsu.$(corner).lib))\
+    $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).spef,$(TOP_HANDOFF)/colugo_rsu.spef)))
+$(eval $(call delivery_sdc,$(TOP_DELIVERY)/colugo_rsu.func.sdc,$(TOP_VIEWS)/colugo_rsu.func.sdc))
+$(eval $(call delivery_sdc,$(TOP_DELIVERY)/colugo_rsu.shift.sdc,$(DELIVERY_SCRATCH)/colugo_rsu.shift.sdc))
+
+$(DELIVERY_SCRATCH)/colugo_rsu.shift.sdc: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef \
+        $(SDC_SHIFT_colugo_rsu) flow/handoff_sdc.tcl
+	@echo "handoff: colugo_rsu shift constraints"
+	@mkdir -p $(@D)
+	@$(TOP_BACKEND_ENV) FLOW_HANDOFF_SETTINGS=flow/top/back_end.tcl FLOW_HANDOFF_STAGE=12_final \
+	    FLOW_HANDOFF_SPEF=$(TOP_HANDOFF)/colugo_rsu.spef FLOW_HANDOFF_MODE_SDC=$(SDC_SHIFT_colugo_rsu) FLOW_HANDOFF_SDC=$@ \
+	    $(call layout_stage,flow/handoff_sdc.tcl,$(DELIVERY_SCRATCH)/colugo_rsu.shift.log)
+
+# Read each delivered SDC in a fresh timer session with nothing but the delivered netlist and the Liberty
+# that it instantiates, once per corner, in an empty environment. Any line that the timer prints while it
+# reads the constraints fails the read: $(call delivery_read,LEVEL,MODE,CORNER,LIBERTY)
+define delivery_read
+$(DELIVERY_SCRATCH)/read/$(1).$(2).$(3).log: $(DELIVERY)/$(1)/$(1).$(2).sdc $(DELIVERY)/$(1)/$(1).v $(filter $(DELIVERY)/%,$(4)) \
+        flow/handoff_read_sdc.tcl scripts/handoff_check_sdc.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/handoff_check_sdc.py $(DELIVERY)/$(1)/$(1).$(2).sdc
+	@env -i PATH="$$$$PATH" HANDOFF_LIBS="$(4)" HANDOFF_NETLIST=$(DELIVERY)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+	    HANDOFF_SDC=$(DELIVERY)/$(1)/$(1).$(2).sdc $(STA) -no_init -no_splash -exit flow/handoff_read_sdc.tcl \
+	    > $$@.part 2>&1 || { tail -5 $$@.part; echo "handoff: $(1) $(2) at $(3) does not read"; exit 1; }
+	@grep -q '^handoff: read to the end' $$@.part || { echo "handoff: $(1) $(2) at $(3) stopped early"; exit 1; }
+	@if sed -n '/^handoff: reading/,/^handoff: read /p' $$@.part | grep -qivE '^(handoff: read|$$$$)'; then \
+	    sed -n '/^handoff: reading/,/^handoff: read /p' $$@.part | grep -ivE '^(handoff: read|$$$$)' | head -5; \
+	    echo "handoff: $(1) $(2) at $(3) reads with messages"; exit 1; fi
+	@mv $$@.part $$@
+	@echo "handoff: $(1) $(2) reads cleanly at $(3)"
+	@grep -E '^handoff: (check_setup|worst)' $$@ | sed 's/^handoff:/   /'
+endef
+
+delivery_liberty_rsu_tile = $(CORNER_LIBS_$(1))
+delivery_liberty_colugo_rsu = $(CORNER_LIBS_$(1)) $(SRAM_LIB) $(TILE_DELIVERY)/rsu_tile.$(1).lib
+DELIVERY_READS = $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
+                 $(DELIVERY_SCRATCH)/read/$(level).$(mode).$(corner).log)))
+$(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
+    $(eval $(call delivery_read,$(level),$(mode),$(corner),$(call delivery_liberty_$(level),$(corner)))))))
+
+# Rewrite the manifest when the commit or an explicit RUN changes, and not for a new date
+$(DELIVERY_SCRATCH)/manifest.key: FORCE
+	@mkdir -p $(@D)
+	@STAMP_WORDS="$(DELIVERY_COMMIT) $(RUN)" $(STAMP) $@ scripts/manifest.py
+
+# Manifest, written once every SDC has read cleanly. The top must have been built on the delivered tile:
+# the views it read are the delivered ones, and its GDS was merged after the tile's.
+$(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_SCRATCH)/manifest.key
+	@for view in $(TOP_ROUTED_TILE_FILES); do \
+	    cmp -s $$view $(TILE_DELIVERY)/$$(basename $$view) \
+	        || { echo "handoff: the top was built on $$view, which differs from the delivered tile's"; exit 1; }; \
+	done
+	@test ! $(TOP_ROUTED_TILE_GDS) -nt $(TOP_HANDOFF)/final.gds \
+	    || { echo "handoff: $(TOP_ROUTED_TILE_GDS) is newer than the top's GDS; merge the top again (make gds-top)"; exit 1; }
+	@cmp -s $(TOP_ROUTED_TILE_GDS) $(TILE_DELIVERY)/rsu_tile.gds \
+	    || { echo "handoff: the top merged $(TOP_ROUTED_TILE_GDS), which differs from the delivered tile GDS"; exit 1; }
+	@$(PYTHON_EXE) scripts/manifest.py write --root $(DELIVERY) --commit "$(DELIVERY_COMMIT)" --run "$(DELIVERY_RUN)" \
+	    --out $@ $(DELIVERY_NAMES)
+
+.PHONY: handoff handoff-check handoff-bad
+handoff: $(DELIVERY)/MANIFEST.tsv
+
+# Compare the delivery on disk with its manifest
+handoff-check:
+	@$(PYTHON_EXE) scripts/manifest.py check $(DELIVERY)/MANIFEST.tsv
+
+# Each check must fail on a bad input: the source constraints, which source a helper, the tile's
+# constraints with the slow library named, read at TT, and a delivered view changed after its manifest
+DELIVERY_BAD = $(DELIVERY_SCRATCH)/bad
+handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef
+	@rm -rf $(DELIVERY_BAD) && mkdir -p $(DELIVERY_BAD)/views
+	@if $(PYTHON_EXE) scripts/handoff_check_sdc.py $(SDC_FUNC_rsu_tile) > $(DELIVERY_BAD)/sdc.log; then \
+	    echo "handoff-bad: $(SDC_FUNC_rsu_tile) passed the closed-SDC check"; exit 1; fi
+	@tail -1 $(DELIVERY_BAD)/sdc.log
+	@env -i PATH="$$PATH" HANDOFF_LIBS="$(CORNER_LIBS_TT)" HANDOFF_NETLIST=$(TILE_DELIVERY)/rsu_tile.v HANDOFF_TOP=rsu_tile \
+	    HANDOFF_SDC=$(HANDOFF_VIEWS)/rsu_tile.func.sdc $(STA) -no_init -no_splash -exit flow/handoff_read_sdc.tcl \
+	    > $(DELIVERY_BAD)/read.log 2>&1; \
+	if sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -qivE '^(handoff: read|$$)'; then \
+	    sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -ivE '^(handoff: read|$$)' | head -1; \
+	else echo "handoff-bad: the tile's constraints as written read cleanly at TT"; exit 1; fi
+	@cp $(TILE_DELIVERY)/rsu_tile.lef $(DELIVERY_BAD)/views/
+	@$(PYTHON_EXE) scripts/manifest.py write --root $(DELIVERY_BAD)/views --commit bad --run bad \
+	    --out $(DELIVERY_BAD)/views/MANIFEST.tsv rsu_tile.lef > /dev/null
+	@echo "# changed after the manifest" >> $(DELIVERY_BAD)/views/rsu_tile.lef
+	@if $(PYTHON_EXE) scripts/manifest.py check $(DELIVERY_BAD)/views/MANIFEST.tsv; then \
+	    echo "handoff-bad: the manifest check passed a changed view"; exit 1; fi
+	@echo "handoff-bad: every check failed on its bad input"
