@@ -198,6 +198,9 @@ set sram_tap_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx
 set setup_margin 10
 set hold_margin 5
 
+# Scan restitch along the tree
+set restitch_band_um 5.4
+
 # Repair on extracted wires, with what sign-off asks and a little in hand
 set setup_margin_routed 5
 set hold_margin_routed 2
@@ -215,4 +218,203 @@ foreach flavour {L R SL} {
     foreach cell {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend physical_cells ${cell}_ASAP7_75t_$flavour
     }
+}
+
+# Loads that a net reaches through buffers, as {iterm ...}, with the buffers passed on the way
+proc loads_through_buffers {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match scan_out_* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+                continue
+            }
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The one scan input or scan output gate that a chain net leads to
+proc scan_successor {net} {
+    set found {}
+    foreach iterm [loads_through_buffers $net] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]) ||
+            ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan restitch: net [$net getName] leads to [llength $found] scan inputs"
+    }
+    lindex $found 0
+}
+
+# Serpentine key of a point, south to north in bands
+proc serpentine_key {x y band} {
+    set row [expr {$y / $band}]
+    list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+# Manhattan distance between the driver of a net, or an instance, and another instance, in database units
+proc distance {from inst} {
+    if {![catch {$from getName}] && [string match *dbInst* $from]} {
+        set origin $from
+    } else {
+        set origin ""
+        foreach iterm [[[ord::get_db_block] findNet $from] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set origin [$iterm getInst]
+            }
+        }
+        if {$origin eq ""} {
+            return 0
+        }
+    }
+    lassign [$origin getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Restitch the chains of a clock in the order of the clock tree's leaves, so that each shift hop runs
+# between flops under one leaf net or its neighbour. Chains keep their ends and lengths. A hop between
+# flops of distant leaves takes as many hold buffers as the skew between those leaves.
+proc restitch_by_leaf {entries band_um} {
+    set block [ord::get_db_block]
+    set band [expr {round($band_um * [$block getDefUnits])}]
+
+    # Trace each chain from its head
+    set chains {}
+    set members_all {}
+    foreach entry $entries {
+        lassign $entry clock bit instance pin
+        if {$instance ne ""} {
+            set head [[[$block findInst $instance] findITerm $pin] getNet]
+            lassign [[$block findInst $instance] getLocation] x y
+        } else {
+            set bterm [$block findBTerm "scan_in\[$bit\]"]
+            set head [$bterm getNet]
+            lassign [$bterm getFirstPinLocation] valid x y
+        }
+        set first [scan_successor $head]
+        set head_net [$first getNet]
+        set members {}
+        set iterm $first
+        while {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set inst [$iterm getInst]
+            lappend members $inst
+            set iterm [scan_successor [[$inst findITerm QN] getNet]]
+        }
+        set gate [$iterm getInst]
+        if {[$gate getName] ne "scan_out_gate_$bit"} {
+            error "scan restitch: chain $bit ends on [$gate getName]"
+        }
+        lappend chains [list $bit $head_net [llength $members] $gate [serpentine_key $x $y $band]]
+        lappend members_all {*}$members
+    }
+
+    # Group the flops by the net at their clock pin, and order the groups by their driver's place
+    set groups [dict create]
+    foreach inst $members_all {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {leaf insts} $groups {
+        set net [$block findNet $leaf]
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+        }
+        lappend keyed [list {*}[serpentine_key $x $y $band] $leaf]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        set flops {}
+        foreach inst [dict get $groups [lindex $item 2]] {
+            lassign [$inst getLocation] x y
+            lappend flops [list {*}[serpentine_key $x $y $band] [$inst getName] $inst]
+        }
+        foreach flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] {
+            lappend ordered [lindex $flop 3]
+        }
+    }
+
+    # Hand out stretches to the chains in the order of their heads, and reconnect
+    set old_nets {}
+    set first 0
+    foreach chain [lsort -integer -index {4 0} [lsort -integer -index {4 1} $chains]] {
+        lassign $chain bit previous count gate
+        set members [lrange $ordered $first [expr {$first + $count - 1}]]
+        incr first $count
+
+        # Run the stretch in the direction that keeps the hops from the head and to the port short
+        set forward [expr {[distance [$previous getName] [lindex $members 0]] + [distance $gate [lindex $members end]]}]
+        set backward [expr {[distance [$previous getName] [lindex $members end]] + [distance $gate [lindex $members 0]]}]
+        if {$backward < $forward} {
+            set members [lreverse $members]
+        }
+
+        # Keep a synchronizer's first stage off the end of a chain
+        set tail [lindex $members end]
+        if {[string match *sync_stage1* [$tail getName]]} {
+            for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
+                if {![string match *sync_stage1* [[lindex $members $i] getName]]} break
+            }
+            lset members end [lindex $members $i]
+            lset members $i $tail
+        }
+
+        foreach inst $members {
+            set input [$inst findITerm SI]
+            lappend old_nets [$input getNet]
+            $input disconnect
+            $input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set input [$gate findITerm A]
+        lappend old_nets [$input getNet]
+        unset_dont_touch [get_cells [$gate getName]]
+        $input disconnect
+        $input connect $previous
+        set_dont_touch [get_cells [$gate getName]]
+        puts "scan restitch: chain $bit, [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    }
+
+    # Remove buffers left without loads
+    set removed 0
+    set pending [lsort -unique $old_nets]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[llength [$net getBTerms]]} continue
+        set live 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set live 1
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$live || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} {
+            lappend pending $input
+        }
+    }
+    puts "scan restitch: [llength $members_all] flops on [dict size $groups] clock nets in [llength $chains] chains, $removed buffers removed"
 }
