@@ -29,7 +29,7 @@ floorplan-check-bad: $(TILE_CI_ODB)
 
 # Equivalence of the stitched netlist with the RTL, scan held off
 ci-equivalence: $(TILE_CI_ODB)
-	@SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) $(EQUIVALENCE) $(TILE_BUILD)/eqcheck rsu_tile \
+	@SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) $(EQUIVALENCE) $(TILE_BUILD)/equivalence rsu_tile \
 	    $(TILE_CI_NETLIST) $(TILE_BUILD)/synth/stages $(TILE_SOURCES)
 
 # Constraints and taps of each level, before routing

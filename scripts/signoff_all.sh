@@ -6,33 +6,34 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 LOGS=build/signoff_all
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-results=()
-failed=0
+RESULTS=$LOGS/results.txt
+: >"$RESULTS"
 
-# Run one step, keep its log, and go on after a failure so that every miss is seen in one run
+# Run one step, keep its log, and go on after a failure so that every miss is seen in one run. Steps that
+# run side by side write their results to one file.
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "signoff-all: $name ..."
+    echo "signoff-all: $name started at $(date +%H:%M)"
     if "$@" >"$LOGS/$name.log" 2>&1; then
-        results+=("$name passed ($((SECONDS - start)) s)")
+        echo "$name passed ($((SECONDS - start)) s)" >>"$RESULTS"
         echo "signoff-all: $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        results+=("$name FAILED ($((SECONDS - start)) s), see $LOGS/$name.log")
+        echo "$name FAILED ($((SECONDS - start)) s), see $LOGS/$name.log" >>"$RESULTS"
         echo "signoff-all: $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
         tail -8 "$LOGS/$name.log"
     fi
 }
 
-# Pass a sign-off run only on SIGNOFF PASS; OPEN and FAIL both leave work
+# A whole sign-off run at the release bars, recorded. Pass only on SIGNOFF PASS; OPEN and FAIL both leave work.
 signoff_level() {
     local config=$1
     local out=$2
     local log="$LOGS/$(basename "$out").signoff.log"
-    signoff run -j "$THREADS" "$config" --out "$out" | tee "$log"
+    signoff run -j "$THREADS" "$config" --release --record --out "$out" | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -47,16 +48,20 @@ feed_points_current() {
     echo "feed points: the committed list matches the floorplan"
 }
 
-# Lane tile: layout to GDS and views, then sign-off
+# Lane tile: layout to GDS and views
 step tile-layout make THREADS="$THREADS" backend-tile
-step tile-signoff signoff_level signoff/rsu_tile.toml build/signoff/rsu_tile
 
-# Top: synthesis, placement against the placed tile, back end against the routed tile, then sign-off
+# Sign off the tile while the top is laid out against its views. The top's run starts only after the
+# tile's has ended, because the top's levels, power and IR checks read the tile's report.
+step tile-signoff signoff_level signoff/rsu_tile.toml build/signoff/rsu_tile &
+tile_signoff=$!
 step top-layout make THREADS="$THREADS" place-top backend-top
 step top-feed-points feed_points_current
-step top-signoff signoff_level signoff/colugo_rsu.toml build/signoff/colugo_rsu
+wait "$tile_signoff"
 
-# Own checks on the final netlists and layouts
+# Top sign-off, with the project's own checks on the final netlists and layouts beside it
+step top-signoff signoff_level signoff/colugo_rsu.toml build/signoff/colugo_rsu &
+top_signoff=$!
 ROUTED="OWN_TOP_STAGE=routed"
 step scan-shift-tile make THREADS="$THREADS" scan-shift-tile
 step scan-shift-top make THREADS="$THREADS" scan-shift-top SCAN_TOP_NETLIST=build/colugo_rsu/colugo_rsu.v \
@@ -67,11 +72,16 @@ step slvt-share make "$ROUTED" slvt-share
 step flat-skew make THREADS="$THREADS" "$ROUTED" flat-skew
 step power-ratio make THREADS="$THREADS" "$ROUTED" power-ratio
 step flat-timing make THREADS="$THREADS" flat-timing-routed
+step cell-breakdown make cell-breakdown
+step power-report make THREADS="$THREADS" power-report
+step handoff make THREADS="$THREADS" handoff
+wait "$top_signoff"
 
 echo "signoff-all: summary"
-printf '  %s\n' "${results[@]}"
+sed 's/^/  /' "$RESULTS"
+failed=$(grep -c FAILED "$RESULTS")
 if [ "$failed" -ne 0 ]; then
     echo "signoff-all: $failed step(s) failed or are open"
     exit 1
 fi
-echo "signoff-all: every level has SIGNOFF PASS and every own check passed"
+echo "signoff-all: every level has SIGNOFF PASS at the release bars and every own check passed"
