@@ -139,3 +139,23 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 8,470 and 8 SRAMs, 8 tiles
      - 62,288
+   * - `r11 <r11-closure-groundwork.rst>`_
+     - rsu_tile
+     - two more clean builds to GDS, own bench
+     - +16.5 (flow)
+     - 0
+     - +6.8 (FF, r10)
+     - 0
+     - 0
+     - 2,814
+     - 20,104
+   * - `r11 <r11-closure-groundwork.rst>`_
+     - colugo_rsu
+     - experiment build to GDS, chains restitched by leaf
+     - +1.2 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - 0
+     - n/a
+     - 8,698 and 8 SRAMs, 8 tiles
+     - 61,592
