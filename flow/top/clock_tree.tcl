@@ -135,10 +135,6 @@ foreach sram $srams {
 detailed_placement
 global_connect
 
-# Restitch the clk chains along the tree's leaves
-restitch_by_leaf [lsearch -all -inline -index 0 $scan_chains clk] $restitch_band_um
-detailed_placement
-
 # Read the constraints again, on wire estimates, so that port budgets follow the mean arrival of the tree
 estimate_parasitics -placement
 read_tree_constraints
