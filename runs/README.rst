@@ -151,7 +151,7 @@ derates and the 25 ps setup uncertainty in.
      - 20,104
    * - `r11 <r11-closure-groundwork.rst>`_
      - colugo_rsu
-     - experiment build to GDS, chains restitched by leaf
+     - experiment build to GDS, chains restitched by leaf (reverted, setup -3.5 ps in sign-off)
      - +1.2 (flow)
      - 0
      - +5.8 (FF, flow)

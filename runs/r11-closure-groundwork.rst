@@ -114,9 +114,20 @@ extracted wires, workload windows 566.3 to 2356.7 ns and 4544.6 to 6744.8 ns)::
 
 The kit's extraction rules hold one corner, so SS uses the TT parasitics.
 
+Sign-off slack of the experiment build (``--only slack,electrical,clocks``)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.003485 ns, u_sequencer.g_stage[19].slot_q$_DFF_P_/QN
+          to u_bank0.u_sram/wd_in[8]; 1 of 23515 endpoints miss
+
+The build without the restitch passed setup by 8.6 ps (r10), so the restitch
+was taken out of the flow again (commit 7b91897 and its successor). Before it
+returns, its extra setup repair needs a cause, and the chain ends need to be
+kept beside their ports and heads.
+
 Not run
 -------
 
 No whole sign-off run of either level, no ``make signoff`` in one piece, no
-``--release`` run. The experiment's ``--only slack,electrical,clocks`` run
-was started and had not ended when this record was written.
+``--release`` run.
