@@ -58,6 +58,7 @@ clean-flow:
 -include scripts/flat_timing.mk
 -include tests/xprop/xprop.mk
 -include scripts/handoff.mk
+-include scripts/pin_table.mk
 
 # Continuous integration: model, sign-off function checks, tile flow, equivalence and early sign-off
 .PHONY: ci

@@ -1,227 +1,348 @@
 Integrating Colugo-RSU
 ======================
 
-Colugo-RSU is delivered as one hard macro (``colugo_rsu``) with the eight
-lane tiles (``rsu_tile``) and eight SRAMs inside it. You place one unit per
-shader core, with its north edge towards the operand collector, its south
-edge towards the writeback crossbar and its west edge towards the clock,
-reset, ring and scan routing. The port behaviour is given in the interface
-specification (``interface.rst``) and the floorplan in the plan
-(``plan.rst``). This guide lists what the chip needs from you and what you
-get.
+Colugo-RSU is delivered as one hard macro, ``colugo_rsu``, of 367.740 x
+277.020 um, which holds the eight lane tiles (``rsu_tile``) and the eight
+SRAMs. You place one unit per shader core, with its north edge towards the
+operand collector, its south edge towards the writeback crossbar and its
+west edge towards the clock, reset, ring and scan routing. The east edge
+has no pins. The port behaviour, the clock periods and uncertainties, the
+port budgets and the reset rules are given in the specification
+(*Colugo-RSU interface*) and are not repeated here.
 
-Ports and budgets
------------------
+Every figure below names the run that made it. Run r10 is the clean build
+of both levels from which the figures were read, and clean builds repeat it
+exactly (the tile's final DEF came out identical in two later builds,
+r11). Positions are in um from the macro's lower left corner.
 
-The budgets are input and output delays against the mean arrival of the
-port's clock at the unit's registers, in ``func``. The limits hold at SS
-(0.63 V, 100 C) for setup and at SS and FF for hold.
+Pins
+----
 
-.. list-table::
+The abstract blocks M1 to M9 over the whole macro, so you cannot route chip
+signals across the unit. Every signal pin is a shape 0.024 um wide and
+0.084 um deep at the edge, on M5 at the north and south edges and on M4 at
+the west edge, with a minimum pitch of 0.096 um. The supply pins are the M9
+straps described under `Power`_.
+
+.. list-table:: Signal pins of the top's abstract (r10)
    :header-rows: 1
-   :widths: 30 10 12 16 16 16
+   :widths: 10 44 8 38
 
-   * - Ports
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-     - Driver, load
-   * - ``operand_*``
-     - north
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - north
+     - ``operand_data`` (1,024)
+     - M5
+     - x 47.820 to 316.716
+   * - north
+     - ``operand_active``, ``operand_segment`` (32 each)
+     - M5
+     - x 49.452 to 278.988
+   * - north
+     - ``operand_desc`` (32), ``operand_valid``, ``operand_ready``
+     - M5
+     - x 178.476 to 189.996
+   * - south
+     - ``result_data`` (1,024), ``result_mask`` (32)
+     - M5
+     - x 64.812 to 324.300
+   * - south
+     - ``result_ready``, ``result_valid``
+     - M5
+     - x 189.900 and 189.996
+   * - west
+     - ``scan_in``, ``scan_out`` of chains 2, 3, 6, 7, 10, 11, 14, 15
+     - M4
+     - y 31.788 to 33.228
+   * - west
+     - ``scan_in``, ``scan_out`` of chains 16 to 19
+     - M4
+     - y 82.764 to 83.340, and ``scan_in[16]`` at y 108.300
+   * - west
+     - ``scan_en``
+     - M4
+     - y 115.884
+   * - west
+     - ``rst_n``
+     - M4
+     - y 132.876
+   * - west
      - ``clk``
-     - 355 ps
-     - 355 ps
-     - BUFx4_ASAP7_75t_L, 4 fF
-   * - ``result_*``
-     - south
-     - ``clk``
-     - 445 ps
-     - 445 ps
-     - BUFx4_ASAP7_75t_L, 6 fF
-   * - ``ring_*``
-     - west
+     - M4
+     - y 141.228
+   * - west
+     - ``scan_in``, ``scan_out`` of chains 0, 1, 4, 5, 8, 9, 12, 13
+     - M4
+     - y 163.596 to 171.660
+   * - west
+     - ``ring_rst_n``
+     - M4
+     - y 193.836
+   * - west
      - ``ring_clk``
-     - 2.0 ns
-     - 2.0 ns
-     - BUFx4_ASAP7_75t_L, 4 fF
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - ``clk`` (chain 19 ``ring_clk``)
-     - 445 ps
-     - 445 ps
-     - BUFx4_ASAP7_75t_L, 4 fF
-   * - ``rst_n``, ``ring_rst_n``
-     - west
-     - asynchronous
-     - 889 ps bound
-     -
-     - BUFx4_ASAP7_75t_L
+     - M4
+     - y 199.404
+   * - west
+     - ``ring_out_data`` (8), ``ring_out_valid``
+     - M4
+     - y 218.892 to 221.580
+   * - west
+     - ``ring_in_data`` (8), ``ring_in_valid``
+     - M4
+     - y 221.676 to 222.540
 
-In ``shift`` every port has 2.0 ns of input and output delay. The operand
-pins sit along the north edge above the tile column that uses them, and the
-result pins along the south edge below it, so you should route the 1,024-bit
-buses straight in from those edges without crossing them over the unit.
+The bits of a bus are not placed in index order. Take each pin's position
+from the full table, which ``make pin-table`` writes from the top's LEF
+(``build/colugo_rsu/views/colugo_rsu.lef``) with ``scripts/pin_table.py``.
+It puts one line per pin, with its direction, edge, layer and the centre of
+its shape, in ``build/own/pins/colugo_rsu.pins.tsv``, and the summary above
+in ``colugo_rsu.pin_groups.tsv`` beside it.
+
+The unit's constraints assume that a BUFx4_ASAP7_75t_L drives every input,
+and they load ``result_*`` with 6 fF and ``operand_ready``, ``ring_out_*``
+and ``scan_out*`` with 4 fF. The scan ports have 445 ps of input and output
+delay in ``func``, against ``ring_clk`` for chain 19 and ``clk`` for the
+rest. In ``shift`` every port has 2.0 ns.
 
 Clocks
 ------
 
-``clk`` is 889 ps in ``func`` and 5 ns in ``shift``. ``ring_clk`` is 4 ns
-in ``func`` and 5 ns in ``shift``. The two clocks are asynchronous to each
-other and every path between them goes through a synchronizer or a
-handshake. Both enter at the west edge. The unit's own tree balances its
-registers and the tile clock pins to within 100 ps of skew across both
-levels, and its Liberty view gives the insertion delay of ``clk`` and
-``ring_clk`` that you balance against. The unit assumes 25 ps of setup and
-8 ps of hold uncertainty on ``clk`` and 120 ps and 10 ps on ``ring_clk``.
+``clk`` enters on M4 at y 141.228 and ``ring_clk`` at y 199.404, both on the
+west edge, and each drives the unit's own tree. Balance your clock
+distribution against the insertion delay that the Liberty views publish as
+the minimum and maximum clock tree path of each clock pin. The table gives
+them for a rising edge with 20 ps of transition at the pin. The views hold
+the full tables from 0 to about 320 ps of transition, and the falling edge
+comes later (at SS, ``clk`` 379.1 to 460.1 ps).
+
+.. list-table:: Published insertion delay in ps (r10)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``ring_clk`` min
+     - ``ring_clk`` max
+   * - SS, 0.63 V, 100 C
+     - 360.2
+     - 438.1
+     - 50.7
+     - 55.6
+   * - TT, 0.70 V, 25 C
+     - 274.9
+     - 338.7
+     - 39.7
+     - 43.5
+   * - FF, 0.77 V, 0 C
+     - 227.0
+     - 282.4
+     - 33.1
+     - 36.2
+
+The pin capacitance is 2.44 fF on ``clk`` and 4.63 fF on ``ring_clk`` at SS,
+and 2.90 fF and 5.08 fF at FF. The final stage of r10 measured ``clk`` at
+SS without derates at 241.5 to 258.9 ps at the eight tile clock pins, 401.4
+to 440.7 ps at the top's registers and 371.3 to 383.2 ps at the SRAM clock
+pins. The top's sign-off run of r10 measured a clock latency of 422.4 ps at
+SS.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
-Each is synchronized inside the unit on its own clock, so you may assert and
-release them at any time, but both clocks must run while a reset is
-asserted. Each reset must be held for its minimum length, in cycles of both
-clocks, given in the interface specification. A reset of one domain alone
-leaves the other domain working. While the core is in reset
-``operand_ready`` and ``result_valid`` are 0, and a warp that was
-transferred but not yet returned is dropped. The scratchpad survives a core
-reset, except for entries whose spill or flush was in flight.
-
-Control ring
-------------
-
-The unit is one node of the shader core's control ring on ``ring_clk``. It
-takes 8-bit symbols on ``ring_in_data`` with ``ring_in_valid`` and passes
-them on, one cycle later, on ``ring_out_data`` with ``ring_out_valid``. The
-frame format, the registers and their addresses are in the interface
-specification. Use ``MODE.accept_hold`` to stop the unit taking new warps
-(for example before a core reset in the middle of traffic), and
-``STATUS.busy`` to see when the warps already taken have finished.
+``rst_n`` and ``ring_rst_n`` reach only the first stage of a two-stage
+synchronizer, clocked by ``clk`` and ``ring_clk`` respectively, so they
+need no timing against either clock. Both clocks must run while either
+reset is asserted, because the resets take effect only at clock edges and
+their minimum lengths count cycles of both clocks. Hold ``rst_n`` low
+for at least 4 ``ring_clk`` cycles plus 6 ``clk`` cycles (24 ``clk`` cycles,
+21.3 ns, in ``func``) and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles
+(16 ns), as required in *Colugo-RSU interface*, section Resets, Minimum
+lengths.
 
 Scan
 ----
 
-The unit has 20 scan chains with full scan and synchronous reset. In
-``shift`` you drive ``scan_en`` to 1 and run both clocks at 200 MHz.
+The stitched top has 20 chains. Each chain that passes through a tile
+continues through a share of the top's ``clk`` registers, so every ``clk``
+chain has the same number of shift cycles within one.
 
-.. list-table::
+.. list-table:: Scan chains as stitched (r10)
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 20 14 14 52
 
    * - Chains
      - Clock
+     - Flops
      - Contents
    * - ``scan_in[15:0]``
      - ``clk``
-     - Chain k of tile t, then a share of the top's core registers, on bit
-       2t+k
+     - 1,773
+     - Chain k of tile t on bit 2t+k (1,501 flops), then 272 of the top's
+       registers. Chain 13 takes 273 and has 1,774 flops.
    * - ``scan_in[18:16]``
      - ``clk``
-     - The rest of the top's core registers
+     - 1,773
+     - The rest of the top's ``clk`` registers
    * - ``scan_in[19]``
      - ``ring_clk``
-     - The ring node's registers
+     - 65
+     - The ring domain's registers
 
-Each tile chain holds 1,501 flops (``make scan-shift-tile``, which shifts a
-pattern through both chains of the stitched tile). When the top is
-stitched, its core registers are shared out so that the 19 ``clk`` chains
-are equally long: 272 top registers after each tile chain and 1,773 in
-each of chains 16 to 18, so every ``clk`` chain takes 1,773 or 1,774 shift
-cycles. Chain 19 holds the 65 ring registers. Each scan output is driven by an
-AND of its chain's last flop and ``scan_en``, so it is 0 in ``func`` and
-carries the chain in ``shift``. The tile chains are gated inside the tile
-and the top's own chains at the top. ``scan_en`` is also the test enable of
-every clock gate, and it holds both reset synchronizers' outputs off during
-shift. Hold it at 0 in ``func``.
+The shift constraints run both clocks at 5 ns (200 MHz). The final stage of
+r10 met them with +338.8 ps of setup at SS and +5.0 ps of hold at FF, and
+the scan shift of the final netlist (``make scan-shift-top``) passed on all
+20 chains. Each ``scan_out`` is driven through an AND with ``scan_en``, so it
+stays at 0 while ``scan_en`` is 0. The flow since r10 restitches the top's
+``clk`` chains after the clock tree is built, which keeps the lengths but
+changes the order of the flops (20 of 20 chains passed the scan shift on
+the experiment build of r11). Take the chain order from the delivered
+netlist of the build that you receive.
 
 Power
 -----
 
 The unit has one supply, VDD, and one ground, VSS, with no power domains or
-switches. Its supply pins are the M9 straps, which you feed from 16 um bumps
-on a 50 um grid for each rail, VDD and VSS staggered by 25 um. The static IR
-drop inside the unit is held to 3% of the supply per rail, 1.0% in the tile
-and 2.0% at the top, with 5 mW per SRAM at full rate. The drop in the
-package and in your grid above M9 is not included.
+switches. Its supply pins are vertical M9 straps, 1.6 um wide, from y 2.151
+to 274.869, in pairs 8 um apart under each column of bumps:
 
-The idle standard-cell power (clock running, no valid warp) is at most 15%
-of full-load power, because every tile stops its own clock tree while it
-holds no beat. The unit takes this figure from the testbench's activity.
-
-Hand-off views
---------------
-
-``make backend-tile`` and then ``make place-top backend-top`` build both
-levels from the repository's own checkout and the installed tools, and
-``make signoff`` does the same and signs them off. The views of
-``colugo_rsu`` land in ``build/colugo_rsu`` and those of the tile in
-``build/rsu_tile``.
-
-.. list-table::
+.. list-table:: Supply straps (r10)
    :header-rows: 1
-   :widths: 18 82
+   :widths: 10 10 14 66
 
-   * - View
-     - Contents
-   * - GDS
-     - ``final.gds``: layout of ``colugo_rsu`` with the tile layouts merged in;
-       the SRAM cells stay empty, since the kit has no layout for them
-   * - LEF
-     - ``views/colugo_rsu.lef``: abstract with pins on the north, south and
-       west edges, every layer up to M7 blocked over the whole area, and the
-       M9 supply straps
-   * - Liberty
-     - ``views/colugo_rsu.SS.lib``, ``.TT.lib`` and ``.FF.lib``: timing
-       models of the unit, each written with that corner alone loaded, from
-       constraints without input drivers, case analysis or derates
-   * - Netlist
-     - ``colugo_rsu.v`` and ``build/rsu_tile/views/rsu_tile.v``: routed
-       netlists of the top and of the tile
-   * - SPEF
-     - ``colugo_rsu.spef`` and ``build/rsu_tile/views/rsu_tile.*.spef``:
-       extracted parasitics of each level (one set of extraction rules
-       serves every corner)
-   * - SDC
-     - ``views/colugo_rsu.func.sdc`` as the timer holds it on the layout,
-       and the source constraints by mode (``constraints/colugo_rsu.func.sdc``
-       and ``constraints/colugo_rsu.shift.sdc``)
+   * - Rail
+     - Layer
+     - Straps
+     - Centres
+   * - VDD
+     - M9
+     - 16
+     - x 4.87 and 12.87, repeated every 50 um up to 354.87 and 362.87
+   * - VSS
+     - M9
+     - 14
+     - x 29.87 and 37.87, repeated every 50 um up to 329.87 and 337.87
+   * - VDD
+     - M8
+     - 27
+     - y 8.16 to 268.16 every 10 um, from x 4.07 to 363.67
+   * - VSS
+     - M8
+     - 28
+     - y 3.16 to 273.16 every 10 um, from x 2.888 to 359.832
 
-The SRAM's timing view is typical only, so every timing and power figure
-that depends on it is an estimate.
+The M8 straps, also 1.6 um wide, are not pins and are blocked in the
+abstract. The grid is built for 16 um bumps on a 50 um grid for each rail,
+with VSS 25 um off VDD in both directions: 48 VDD bumps centred at x 8.87 +
+50i and y 13.51 + 50j (i from 0 to 7, j from 0 to 5), and 35 VSS bumps at x
+33.87 + 50i and y 38.51 + 50j (i from 0 to 6, j from 0 to 4). Each bump feeds
+the two M9 straps under it at four points, 4 um either side of its centre
+in x and y. The sign-off's IR analysis feeds the grid at exactly these 192
+VDD and 140 VSS points, which the power grid stage writes and
+``signoff/colugo_rsu.power.toml`` holds. If your bumps sit elsewhere, the IR
+figures below do not hold.
 
-Scheduling dependent passes
----------------------------
+The power report (``make power-report``, ``build/own/power_report/power.txt``)
+of run r11, made on the final netlists and extracted wires of r10 with the
+testbench's workload, gives this current in each rail. VSS returns the same
+current as VDD. The figures include the SRAMs and are therefore estimates
+(see `Known limits`_). No FF figure was made.
 
-The warp scheduler sees only ``operand_ready``, so the unit is always safe
-to drive. The rules below tell you how to keep it at full rate.
+.. list-table:: Current per rail (r11 on the r10 build)
+   :header-rows: 1
+   :widths: 30 35 35
 
-* Latency: without stalls the first cycle with ``result_valid`` is 24
-  cycles after the transfer cycle, and at most 26 for a chained pass and
-  the warps right behind it, within the 28 that the scheduler's dependency
-  timer assumes. A held fill keeps that latency, because it is held before
-  its transfer.
-* Operand handshake: raise ``operand_valid`` without waiting for
-  ``operand_ready``, and hold the warp until it is taken. The unit takes at
-  most one warp every two cycles.
-* Result handshake: you may wait for ``result_valid`` before raising
-  ``result_ready``, and you must take a result at the edge after you have
-  raised ``result_ready``.
-* Fill after spill: a fill of an entry transferred 24 or more cycles after
-  the spill or flush of that entry, without stalls, is never held. A fill
-  presented sooner is held until then, by at most 24 cycles plus the stall
-  cycles in between.
-* FP32 chains: one FP32 add, min or max chain alone runs at one warp every
-  four cycles. Interleave two chains, or a chain and other work, to keep one
-  warp every two cycles. A single-warp FP32 operation (first = 1) runs at
-  full rate.
-* One pass per chain at a time: a warp waits for the last beat of any older
-  warp with the same chain number, even with first = 1, and it is not
-  taken until that warp has started to issue. Give independent work
-  different chain numbers.
-* Totals recipe: to reduce many warps at full FP32 rate, reduce each warp
-  with first = 1 and ``total`` = 1 into its own totals lane, flush the
-  totals vector to an entry, and reduce that entry with a fill pass. In the
-  final pass you must clear ``operand_active`` for every lane whose pass
-  total was empty, because the totals vector stores the identity there and
-  no empty flag.
+   * - Corner
+     - Full load
+     - Idle (clock running, no valid warp)
+   * - TT, 0.70 V
+     - 252.49 mA
+     - 40.73 mA
+   * - SS, 0.63 V
+     - 242.37 mA
+     - 51.86 mA
+
+The static IR drop within the unit must stay at or below 3% of the supply
+per rail, with 1.0% allotted to the tile and 2.0% to the top. The drops of
+the two levels add. The top's drop is measured from the bump feed points, so
+the drop in the package and in your grid above M9 is not included.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Tile
+     - 0.22%
+     - 0.27%
+     - 1.0%
+     - r10
+   * - Top
+     - 1.28%
+     - 1.01%
+     - 2.0%
+     - r10
+   * - Sum
+     - 1.50%
+     - 1.28%
+     - 3%
+     -
+
+The top's figures of r10 leave out the tiles' current, because the top's
+run of r10 read no report of the tile's own run. These figures stand until
+the next recorded run of the top replaces them.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels after their back end,
+under ``build/handoff/colugo_rsu`` and ``build/handoff/rsu_tile``: the
+merged GDS, the LEF, Liberty at SS, TT and FF, the routed netlist, the
+parasitics, and self-contained constraints for ``func`` and ``shift``. It writes
+``build/handoff/MANIFEST.tsv`` with the size and SHA-256 checksum of each
+file and the commit and run that made them, and ``make handoff-check``
+compares a copy with it. The document *Hand-off views* describes the files,
+the constraint checks and the manifest.
+
+Two more targets give you figures of the delivered layout. ``make
+power-report`` writes the rail power and current above, by corner, window,
+level and group, to ``build/own/power_report/power.txt`` and ``power.csv``.
+``make cell-breakdown`` counts the cells of the placed and routed top and of
+the routed tile by purpose, with the hold buffers by where their chains start
+and end, in ``build/own/cell_breakdown``.
+
+Known limits
+------------
+
+* The top is not signed off. Its whole sign-off run of r10 failed only the
+  check that the tile's GDS had been judged by a run of its own, because
+  the tile's run of the same build started after it. That check passed
+  when run alone after the tile's run had ended, and it stands open until
+  one whole run of the top passes.
+* The SRAM clocks are not gated when the unit is idle. The SRAMs take
+  25.238 mW idle against 25.355 mW at full load at TT (r11 power report on
+  the r10 build, estimates), most of the unit's 28.511 mW when idle.
+* The SRAM (``fakeram_256x128``) has an abstract model only, characterized
+  at 0.7 V and 25 C. Its timing view serves every corner, with twice the
+  derate of the cells, and its power is taken unchanged at SS. Every timing,
+  power, current and IR figure that rests on it is an estimate. The SRAM
+  cells in the GDS are empty, because the kit has no layout for them.
+* The top's sign-off and its Liberty views time each tile through the
+  tile's Liberty model, the top's view of the tile, and not through its
+  netlist. Timing flat across the hierarchy is the project's own check, ``make flat-timing-routed``, which
+  passed on r10 in ``func`` and ``shift`` at SS, TT and FF with a worst
+  setup slack of +1.2 ps (``func``, SS) and a worst hold slack of +3.2 ps
+  (FF). Those margins are smaller than the top's own, +8.6 ps and +5.4 ps.
+* The Liberty views were written without the path exceptions that use
+  ``-through`` or ``-to``, so they may be tighter than the unit. The SS
+  view gives ``clk`` a minimum period of 922.7 ps, above the 889 ps period,
+  although the top's own sign-off met setup at SS. Your timer will report
+  this as a period violation at SS. The cause has not been traced.
+* The kit's extraction rules hold one corner, so the parasitics of every
+  corner come from one extraction, and the SS power uses the TT wires.
