@@ -1569,17 +1569,19 @@ clock domains.
    * - Top chain
      - Contents
    * - ``scan_in[2t+k]``
-     - Chain k of tile t (t = 0 to 7, k = 0 or 1), passed straight through
-       the top to ``scan_out[2t+k]``
+     - Chain k of tile t (t = 0 to 7, k = 0 or 1), 1,501 tile flops, then
+       272 or 273 of the top's ``clk`` registers, to ``scan_out[2t+k]``
    * - ``scan_in[18:16]``
-     - The top's ``clk`` registers
+     - The top's other ``clk`` registers, 1,773 on each chain
    * - ``scan_in[19]``
-     - The top's ``ring_clk`` registers
+     - The top's ``ring_clk`` registers, 65 flops
 
 The scan outputs are tied to 0 in the RTL and the chains are stitched in the
-flow. In ``func`` each scan output then shows the last flop of its chain.
-At the tile that flop is a data register without reset, so a tile chain's
-output is unknown after reset until data passes through it.
+flow, which puts the top's registers behind each tile chain so that all
+``clk`` chains have 1,773 or 1,774 flops. Each scan output leaves through an AND gate
+with ``scan_en``, so it is 0 in ``func`` and shows the last flop of its chain
+while ``scan_en`` is 1. The chain lengths above are those of the stitch in
+the clean build's scan stitch report; the flow writes them for every build.
 
 Where requests meet
 -------------------

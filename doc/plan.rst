@@ -421,7 +421,7 @@ The settings are in ``flow/rsu_tile.tcl`` and ``flow/colugo_rsu.tcl``.
      - Straps fed from the bumps. M9 is the unit's supply pin layer.
 
 The bumps are 16 um pads on a 50 um grid for each rail, with VSS 25 um off
-VDD in both directions, which puts about 35 pads of each rail over the
+VDD in both directions, which puts 48 VDD and 35 VSS pads over the
 re-derived outline. Each pad feeds the two M9 straps under it, 4 um either
 side of its centre, at two points each.
 
