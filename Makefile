@@ -71,3 +71,8 @@ ci:
 .PHONY: signoff
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
+# Main figures of both levels into runs/signoff.csv, which release runs are held to (see scripts/record.sh)
+.PHONY: record
+record:
+	THREADS=$(THREADS) bash scripts/record.sh

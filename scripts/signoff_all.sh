@@ -28,12 +28,14 @@ step() {
     fi
 }
 
-# A whole sign-off run at the release bars, recorded. Pass only on SIGNOFF PASS; OPEN and FAIL both leave work.
+# A whole sign-off run at the release bars, which also holds the run's main figures to the committed record
+# in runs/signoff.csv. Recording is a run of its own ('make record'), never part of a release run. Pass only
+# on SIGNOFF PASS; OPEN and FAIL both leave work.
 signoff_level() {
     local config=$1
     local out=$2
     local log="$LOGS/$(basename "$out").signoff.log"
-    signoff run -j "$THREADS" "$config" --release --record --out "$out" | tee "$log"
+    signoff run -j "$THREADS" "$config" --release --out "$out" | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
