@@ -127,7 +127,10 @@ First review
        stage and is now 24 cycles.
      - run r04 (top placement, SS, ideal clocks): no path from the
        sequencer into a tile fails; the carry unit's worst path has
-       +18.0 ps. Not yet covered after the clock tree.
+       +18.0 ps. After the clock tree and routing (run r10), the
+       top's sign-off slack check, tiles by their views, fails no
+       path (worst setup +8.6 ps at SS over all endpoints), and
+       flat timing with the routed tiles fails none (worst +1.2 ps).
    * - 12
      - A 215 um link with 550 ps of logic met 889 ps only at zero skew.
      - Medium
@@ -137,8 +140,10 @@ First review
        ``make place-tile``, 400 to 420 ps of logic after a link
        input and 42.5 ps of worst slack on ideal clocks. Flat timing
        of the placed top with the placed tiles (run r04) fails no
-       link or fill input. The spread of the tile clock pins is not
-       yet covered, because the top has no clock tree yet.
+       link or fill input. After the clock tree (run r10) the eight
+       tile clock pins lie within 17.4 ps of each other, and flat
+       timing of the routed top with the routed tiles fails no
+       path in func or shift at SS, TT or FF.
    * - 13
      - ``operand_ready`` could not come from the south band: 300 um from the
        ready copies to the north edge left no time within 355 ps.
@@ -148,8 +153,10 @@ First review
        straight from the pin.
      - run r04: ``operand_ready`` has +35.3 ps at the top's
        placement (SS, ideal clocks), with the ``result_ready`` pin
-       in its cone (a slot that frees at the next edge). Not yet
-       covered after the clock tree.
+       in its cone (a slot that frees at the next edge). After the
+       clock tree and routing it is timed with every other port
+       path in the top's sign-off slack check (run r10, no path
+       fails, worst +8.6 ps); its own slack was not extracted.
    * - 14
      - 400 x 300 um could not hold 54%: 66,000 um2 of tiles, SRAMs and top
        cells need about 122,000 um2 of core.
@@ -162,14 +169,19 @@ First review
        ci-floorplan-check``). The top, derived again from the real
        tile at 368 x 277 um, is at 54.0% after its floorplan and
        55.5% after placement, with channels of 11.7 and 11.9 um
-       (run r04).
+       (run r04). Routed (run r10), the flow measures 64.9% in the
+       tile and 57.6% at the top.
    * - 15
      - ``wd_in`` driven straight from tile registers missed the SRAM's 55 ps
        of hold at FF by about 18 ps on 1,024 nets.
      - Medium
      - An early SRAM clock tap of about 40 ps, and the remaining hold
        buffers counted in the cell estimates.
-     - not yet covered: no clock tree or FF corner has been run
+     - run r10: the SRAM clock pins arrive 32.2 to 44.1 ps ahead
+       of the mean top register, and hold into the SRAMs has
+       +12.4 ps at FF over all 1,104 input pins (the flow's final
+       report); the top's sign-off slack check fails no hold path
+       (worst +5.4 ps at FF).
 
 Second review
 -------------
