@@ -15,19 +15,13 @@ colugo_rsu,exceptions,15
 colugo_rsu,hold_slack_ns,0.005444
 colugo_rsu,max_delays_ns,0.889
 colugo_rsu,period_ns,0.889
-colugo_rsu,power_mw,106.231
+colugo_rsu,power_mw,239.392
 colugo_rsu,setup_slack_ns,0.008625
 colugo_rsu,synth_cells,23699
 colugo_rsu,timed_endpoints,49187
 colugo_rsu,wire_length_um,806935
-rsu_tile,bench_fp_chain_interval,3.984
-rsu_tile,bench_fp_two_chain_interval,2
-rsu_tile,bench_idle_end_ns,6744.8
-rsu_tile,bench_idle_start_ns,4544.6
-rsu_tile,bench_latency_cycles,26
-rsu_tile,bench_load_end_ns,2356.7
-rsu_tile,bench_load_start_ns,566.3
-rsu_tile,bench_warp_interval,2
+rsu_tile,bench_load_end_ns,2202.8
+rsu_tile,bench_load_start_ns,84.5
 rsu_tile,cell_area_um2,2814.16
 rsu_tile,core_area_um2,4335.39
 rsu_tile,die_area_um2,4673.88
@@ -35,7 +29,7 @@ rsu_tile,excepted_endpoints,0
 rsu_tile,exceptions,2
 rsu_tile,hold_slack_ns,0.006789
 rsu_tile,period_ns,0.889
-rsu_tile,power_mw,8.50652
+rsu_tile,power_mw,16.6452
 rsu_tile,setup_slack_ns,0.032982
 rsu_tile,synth_cells,17489
 rsu_tile,timed_endpoints,12584
