@@ -13,7 +13,9 @@ port budgets and the reset rules are given in the specification
 Every figure below names the run that made it. Run r10 is the clean build
 of both levels from which the figures were read, and clean builds repeat it
 exactly (the tile's final DEF came out identical in two later builds,
-r11). Positions are in um from the macro's lower left corner.
+r11). Run r12 is release 1.0, the clean build of commit 633596b: its final
+layouts of both levels are r10's to the byte, its sign-off runs passed at
+the release bars, and its power report repeats r11's figures. Positions are in um from the macro's lower left corner.
 
 Pins
 ----
@@ -195,11 +197,12 @@ The shift constraints run both clocks at 5 ns (200 MHz). The final stage of
 r10 met them with +338.8 ps of setup at SS and +5.0 ps of hold at FF, and
 the scan shift of the final netlist (``make scan-shift-top``) passed on all
 20 chains. Each ``scan_out`` is driven through an AND with ``scan_en``, so it
-stays at 0 while ``scan_en`` is 0. The flow since r10 restitches the top's
-``clk`` chains after the clock tree is built, which keeps the lengths but
-changes the order of the flops (20 of 20 chains passed the scan shift on
-the experiment build of r11). Take the chain order from the delivered
-netlist of the build that you receive.
+stays at 0 while ``scan_en`` is 0. The chains are stitched by location
+after the first global placement, and the order of the flops is that of the
+delivered netlist (r12, as r10). A later release may restitch the top's
+chains by clock-tree leaf, which keeps the lengths but changes the order.
+Take the chain order from the delivered netlist of the build that you
+receive.
 
 Power
 -----
@@ -279,24 +282,25 @@ the drop in the package and in your grid above M9 is not included.
      - Limit
      - Run
    * - Tile
-     - 0.22%
-     - 0.27%
+     - 0.38%
+     - 0.46%
      - 1.0%
-     - r10
+     - r12
    * - Top
-     - 1.28%
-     - 1.01%
+     - 1.45%
+     - 1.30%
      - 2.0%
-     - r10
+     - r12
    * - Sum
-     - 1.50%
-     - 1.28%
+     - 1.83%
+     - 1.76%
      - 3%
      -
 
-The top's figures of r10 leave out the tiles' current, because the top's
-run of r10 read no report of the tile's own run. These figures stand until
-the next recorded run of the top replaces them.
+The tile's drop is at the 16.645 mW of its own full-rate bench. The top's
+analysis draws 16.645 mW at each of the eight tiles and 8.27 to 8.29 mW at
+each SRAM (estimates from its abstract), with the top's own cells at their
+power in the top's workload, fed at the bump feed points above.
 
 Views
 -----
@@ -320,11 +324,6 @@ and end, in ``build/own/cell_breakdown``.
 Known limits
 ------------
 
-* The top is not signed off. Its whole sign-off run of r10 failed only the
-  check that the tile's GDS had been judged by a run of its own, because
-  the tile's run of the same build started after it. That check passed
-  when run alone after the tile's run had ended, and it stands open until
-  one whole run of the top passes.
 * The SRAM clocks are not gated when the unit is idle. The SRAMs take
   25.238 mW idle against 25.355 mW at full load at TT (r11 power report on
   the r10 build, estimates), most of the unit's 28.511 mW when idle.

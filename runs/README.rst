@@ -159,3 +159,33 @@ derates and the 25 ps setup uncertainty in.
      - n/a
      - 8,698 and 8 SRAMs, 8 tiles
      - 61,592
+   * - `r12 <r12-release-1.0.rst>`_
+     - rsu_tile
+     - release 1.0, whole sign-off run with --release (SIGNOFF PASS)
+     - +33.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 2,814
+     - 20,104
+   * - `r12 <r12-release-1.0.rst>`_
+     - colugo_rsu
+     - release 1.0, whole sign-off run with --release (SIGNOFF PASS)
+     - +8.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,470 and 8 SRAMs, 8 tiles
+     - 62,288
+   * - `r12 <r12-release-1.0.rst>`_
+     - colugo_rsu
+     - experiment E5 to GDS: restitch inside chains, delay-cell hold (not released; flat setup -1.7 ps)
+     - +5.6 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - n/a
+     - n/a
+     - 7,911 and 8 SRAMs, 8 tiles
+     - 57,140
