@@ -251,6 +251,18 @@ What they show:
   derated tile views (keeping the underated views for the tree's balance),
   or to mend the last paths by a scripted ECO, and then to release E5.
 
+A new user's build of the views
+-------------------------------
+
+From a fresh clone of commit 255ea2f and an empty build folder, following
+only the README, ``make THREADS=4 handoff`` built both levels and their
+views in 29 minutes (19:23 to 19:52) and wrote a manifest of 22 files. Each
+file's size and SHA-256 equal those of the release build's hand-off, except
+the two GDS files: they have the same sizes and differ in 1,428 (tile) and
+1,746 (top) bytes; the first of these are the library's time stamp, and the
+others were not examined one by one. The README then gained a paragraph on
+what the build needs in its environment (commit d89e0ea).
+
 Not run
 -------
 
