@@ -54,6 +54,8 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Operand port, next to the operand collector
+# Descriptor bits 31 to 21 are reserved and drive no logic, so the timer lists their ports as unconstrained.
+#   unconstrained operand_desc\[(2[1-9]|3[01])\]: descriptor bits 31 to 21 are reserved and read by no logic
 set_input_delay {*}$core_outside -max 355 $operand_inputs
 set_input_delay {*}$core_outside -min 0 $operand_inputs
 set_output_delay {*}$core_outside -max 355 $operand_outputs
