@@ -10,9 +10,8 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 export CELL_GDS
 
 LAYOUT_OPTIONS = tools/layout_options.tcl
-BACKEND_COMMON = flow/corners.tcl $(SDC_SHIFT_rsu_tile) $(LAYOUT_OPTIONS)
-TILE_BACKEND_ENV = $(TILE_ENV) FLOW_OUT=$(HANDOFF) FLOW_SHIFT_SDC=$(SDC_SHIFT_rsu_tile) \
-    FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS)
+BACKEND_COMMON = flow/corners.tcl $(LAYOUT_OPTIONS)
+TILE_BACKEND_ENV = $(TILE_ENV) FLOW_OUT=$(HANDOFF) FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS)
 
 # One back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT)
 define backend_stage
@@ -55,7 +54,7 @@ $(HANDOFF_VIEWS)/rsu_tile.lef: $(TILE_BUILD)/11_final.odb flow/abstract.tcl
 	@echo "== rsu_tile: LEF abstract"
 	@$(TILE_BACKEND_ENV) $(call layout_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-# Constraints of the timing models. The input driver is left out, because write_timing_model would count it
+# Constraints of the timing models that the top's flow reads. The input driver is left out, because write_timing_model would count it
 # into every arc, and the scan enable is left free, so that the top can time both modes from one model. The
 # derates are left out too: the top derates the model's arcs itself, and a derated clock latency would make
 # the top balance its registers some 25 ps later than the tile's flops.
@@ -63,15 +62,43 @@ $(HANDOFF)/model.sdc: $(SDC_FUNC_rsu_tile) flow/backend.mk
 	@mkdir -p $(HANDOFF)
 	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' -e '^set_timing_derate' $< > $@
 
-# Liberty of each corner, each in a session of its own
+# Liberty of each corner for the top's flow, each in a session of its own
 $(HANDOFF_VIEWS)/rsu_tile.%.lib: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.%.spef $(HANDOFF)/model.sdc flow/timing_model.tcl
 	@echo "== rsu_tile: timing model $*"
 	@$(TILE_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(HANDOFF)/model.sdc \
-	    $(call layout_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
+	    FLOW_MODEL_NAME=rsu_tile_$* FLOW_MODEL_LIB=$@ $(call layout_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
+
+# Shift mode on the final layout, timed from its own constraints, which are then delivered as the timer holds them
+$(HANDOFF_VIEWS)/rsu_tile.shift.sdc: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.SS.spef $(SDC_SHIFT_rsu_tile) \
+        flow/mode_timing.tcl
+	@echo "== rsu_tile: shift timing"
+	@$(TILE_BACKEND_ENV) FLOW_MODE=shift FLOW_MODE_SETTINGS=flow/corners.tcl FLOW_MODE_STAGE=11_final \
+	    FLOW_MODE_SPEF=$(HANDOFF_VIEWS)/rsu_tile.SS.spef FLOW_MODE_SDC=$(SDC_SHIFT_rsu_tile) FLOW_MODE_SDC_OUT=$@ \
+	    $(call layout_stage,flow/mode_timing.tcl,$(HANDOFF)/shift_timing.log)
+	@grep -E '^final, shift' $(HANDOFF)/shift_timing.log
+
+# Delivered timing models of each mode and corner. Their constraints are the mode's without the input driver
+# and the clock uncertainty, so the models carry the derates, the case analysis and the built tree, and the
+# integrator adds the drivers and the uncertainty of the chip.
+define tile_delivered_model
+$(HANDOFF_VIEWS)/rsu_tile.$(1).$(2).lib: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.$(2).spef $(HANDOFF)/model.$(1).sdc \
+        flow/timing_model.tcl
+	@echo "== rsu_tile: timing model $(1) $(2)"
+	@$(TILE_BACKEND_ENV) FLOW_CORNER=$(2) FLOW_CORNER_LIBS="$(CORNER_LIBS_$(2))" FLOW_MODEL_SDC=$(HANDOFF)/model.$(1).sdc \
+	    FLOW_MODEL_NAME=rsu_tile_$(1)_$(2) FLOW_MODEL_LIB=$$@ \
+	    $$(call layout_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$(1)_$(2).log)
+endef
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call tile_delivered_model,$(mode),$(corner)))))
+$(HANDOFF)/model.func.sdc: $(SDC_FUNC_rsu_tile) flow/backend.mk
+$(HANDOFF)/model.shift.sdc: $(SDC_SHIFT_rsu_tile) flow/backend.mk
+$(HANDOFF)/model.func.sdc $(HANDOFF)/model.shift.sdc:
+	@mkdir -p $(@D)
+	@grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty' $< > $@
 
 HANDOFF_VIEW_FILES = $(HANDOFF_VIEWS)/rsu_tile.lef $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib) \
-                  $(HANDOFF_VIEWS)/rsu_tile.v $(HANDOFF_VIEWS)/rsu_tile.func.sdc \
-                  $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)
+                  $(HANDOFF_VIEWS)/rsu_tile.v $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(HANDOFF_VIEWS)/rsu_tile.shift.sdc \
+                  $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef) \
+                  $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(mode).$(corner).lib))
 
 .PHONY: clock-tree-tile global-route-tile route-tile final-tile gds-tile handoff-views-tile backend-tile
 clock-tree-tile: $(TILE_BUILD)/7_clock_tree.odb

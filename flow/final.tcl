@@ -52,13 +52,6 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "final: clock pin slew at typical at most %.1f ps (%s)" $worst_slew $worst_pin]
 
-# Time the shift mode in the same session. Its constraints set every value that the functional ones set.
-read_sdc $::env(FLOW_SHIFT_SDC)
-report_corners "final, shift"
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay min -group_path_count 20 -digits 1 > $reports/shift_hold_$corner.rpt
-}
-
 # Count cells, flavours and area
 set block [ord::get_db_block]
 set counts [dict create L 0 R 0 SL 0]

@@ -16,5 +16,5 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $::env(FLOW_OUT)/views/$level.$corner.lib
-puts "timing model: $::env(FLOW_OUT)/views/$level.$corner.lib"
+write_timing_model -library_name $::env(FLOW_MODEL_NAME) -cell_name $level $::env(FLOW_MODEL_LIB)
+puts "timing model: $::env(FLOW_MODEL_LIB)"

@@ -11,10 +11,9 @@ TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.lef
 TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
 
 TOP_ROUTED_REPAIR = tools/routed_repair.tcl
-TOP_BACKEND_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_ROUTED_REPAIR) $(SDC_SHIFT_colugo_rsu) \
-    $(TOP_ROUTED_TILE_FILES)
+TOP_BACKEND_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_ROUTED_REPAIR) $(TOP_ROUTED_TILE_FILES)
 TOP_BACKEND_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) FLOW_OUT=$(TOP_HANDOFF) \
-    FLOW_TILE_VIEWS=$(TOP_ROUTED_TILE_VIEWS) FLOW_SHIFT_SDC=$(SDC_SHIFT_colugo_rsu) \
+    FLOW_TILE_VIEWS=$(TOP_ROUTED_TILE_VIEWS) \
     FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) FLOW_ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) \
     FLOW_MACRO_LEFS="$(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" \
     FLOW_MACRO_LIBS="$(SRAM_LIB) $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.SS.lib"
@@ -59,7 +58,7 @@ $(TOP_HANDOFF)/reports/top_routed.png: $(TOP_HANDOFF)/final.def flow/top/picture
 	@FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(TOP_BACKEND_ENV) $(VIEWER) flow/top/picture.tcl \
 	    > $(TOP_HANDOFF)/picture.log 2>&1 || { tail $(TOP_HANDOFF)/picture.log; exit 1; }
 
-# Hand-off views: LEF abstract and constraints, then the Liberty of each corner, each in a session of its own
+# Hand-off views: LEF abstract and functional constraints
 TOP_VIEWS = $(TOP_HANDOFF)/views
 $(TOP_VIEWS)/colugo_rsu.lef: $(TOP_BUILD)/12_final.odb flow/top/abstract.tcl
 	@echo "== colugo_rsu: LEF abstract and constraints"
@@ -68,20 +67,36 @@ $(TOP_VIEWS)/colugo_rsu.lef: $(TOP_BUILD)/12_final.odb flow/top/abstract.tcl
 $(TOP_VIEWS)/colugo_rsu.func.sdc: $(TOP_VIEWS)/colugo_rsu.lef
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
 
-# Constraints of the timing models, without the input drivers, the case analysis and the derates, as for the tile
-$(TOP_HANDOFF)/model.sdc: $(SDC_FUNC_colugo_rsu) flow/top_backend.mk
-	@mkdir -p $(TOP_HANDOFF)
-	@grep -v -e '^set_driving_cell' -e '^set_case_analysis' -e '^set_timing_derate' $< > $@
-
-$(TOP_VIEWS)/colugo_rsu.%.lib: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef $(TOP_HANDOFF)/model.sdc \
-        flow/top/timing_model.tcl
-	@echo "== colugo_rsu: timing model $*"
+# Shift mode on the final layout, timed from its own constraints, which are then delivered as the timer holds them
+$(TOP_VIEWS)/colugo_rsu.shift.sdc: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef $(SDC_SHIFT_colugo_rsu) \
+        flow/mode_timing.tcl
+	@echo "== colugo_rsu: shift timing"
 	@mkdir -p $(TOP_VIEWS)
-	@$(TOP_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(TOP_HANDOFF)/model.sdc \
-	    $(call layout_stage,flow/top/timing_model.tcl,$(TOP_HANDOFF)/timing_model_$*.log)
+	@$(TOP_BACKEND_ENV) FLOW_MODE=shift FLOW_MODE_SETTINGS=flow/top/back_end.tcl FLOW_MODE_STAGE=12_final \
+	    FLOW_MODE_SPEF=$(TOP_HANDOFF)/colugo_rsu.spef FLOW_MODE_SDC=$(SDC_SHIFT_colugo_rsu) FLOW_MODE_SDC_OUT=$@ \
+	    $(call layout_stage,flow/mode_timing.tcl,$(TOP_HANDOFF)/shift_timing.log)
+	@grep -E '^final, shift' $(TOP_HANDOFF)/shift_timing.log
 
-TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc \
-                 $(foreach corner,SS TT FF,$(TOP_VIEWS)/colugo_rsu.$(corner).lib)
+# Timing models of each mode and corner, from the mode's constraints without the input drivers and the clock
+# uncertainty, on the tile's delivered model of the same mode and corner
+define top_delivered_model
+$(TOP_VIEWS)/colugo_rsu.$(1).$(2).lib: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef $(TOP_HANDOFF)/model.$(1).sdc \
+        $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(1).$(2).lib flow/top/timing_model.tcl
+	@echo "== colugo_rsu: timing model $(1) $(2)"
+	@mkdir -p $(TOP_VIEWS)
+	@$(TOP_BACKEND_ENV) FLOW_CORNER=$(2) FLOW_CORNER_LIBS="$(CORNER_LIBS_$(2))" FLOW_MODEL_SDC=$(TOP_HANDOFF)/model.$(1).sdc \
+	    FLOW_TILE_MODEL=$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(1).$(2).lib FLOW_MODEL_NAME=colugo_rsu_$(1)_$(2) FLOW_MODEL_LIB=$$@ \
+	    $$(call layout_stage,flow/top/timing_model.tcl,$(TOP_HANDOFF)/timing_model_$(1)_$(2).log)
+endef
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call top_delivered_model,$(mode),$(corner)))))
+$(TOP_HANDOFF)/model.func.sdc: $(SDC_FUNC_colugo_rsu) flow/top_backend.mk
+$(TOP_HANDOFF)/model.shift.sdc: $(SDC_SHIFT_colugo_rsu) flow/top_backend.mk
+$(TOP_HANDOFF)/model.func.sdc $(TOP_HANDOFF)/model.shift.sdc:
+	@mkdir -p $(@D)
+	@grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty' $< > $@
+
+TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc $(TOP_VIEWS)/colugo_rsu.shift.sdc \
+                 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_VIEWS)/colugo_rsu.$(mode).$(corner).lib))
 
 .PHONY: clock-tree-top global-route-top route-top final-top gds-top handoff-views-top backend-top signoff-top-slack
 clock-tree-top: $(TOP_BUILD)/7_clock_tree.odb
