@@ -53,6 +53,9 @@ flat-timing-routed:
 	    $(call flat_routed_start,$(FLAT_ROUTED_BUILD),$(mode),$(corner),$(FLAT_ROUTED_TILE_SPEF_$(corner))))) \
 	wait; \
 	$(call flat_routed_summary,$(FLAT_ROUTED_BUILD),$(foreach mode,$(FLAT_ROUTED_MODES),$(addprefix $(mode)/,$(FLAT_ROUTED_CORNERS))))
+	@$(foreach mode,$(FLAT_ROUTED_MODES),$(foreach corner,$(FLAT_ROUTED_CORNERS), \
+	    $(PYTHON_EXE) scripts/check_endpoints.py $(FLAT_ROUTED_BUILD)/$(mode)/$(corner)/check_setup.rpt \
+	        constraints/colugo_rsu.$(mode).sdc | tail -1 && test $${PIPESTATUS[0]} -eq 0 &&)) true
 
 # Scale every capacitance of a copy of the tile's slow parasitics; functional setup inside the tiles must
 # then fail at the slow corner

@@ -14,7 +14,7 @@ DELIVERY_COMMIT = $(shell git rev-parse HEAD)$(shell test -z "$$(git status --po
 DELIVERY_RUN = $(or $(RUN),$(shell date -u +%Y-%m-%d)-$(shell git rev-parse --short HEAD))
 
 # Files of each level, relative to the delivery
-delivery_names = $(addprefix $(1)/$(1).,gds lef $(foreach corner,$(DELIVERY_CORNERS),$(corner).lib) v \
+delivery_names = $(addprefix $(1)/$(1).,gds lef $(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),$(mode).$(corner).lib)) v \
                  $(foreach corner,$(DELIVERY_CORNERS),$(corner).spef) $(foreach mode,$(DELIVERY_MODES),$(mode).sdc))
 DELIVERY_NAMES = $(foreach level,$(DELIVERY_LEVELS),$(call delivery_names,$(level)))
 
@@ -41,20 +41,11 @@ $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.gds,$(HANDOFF)/final.gds))
 $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.lef,$(HANDOFF_VIEWS)/rsu_tile.lef))
 $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.v,$(HANDOFF_VIEWS)/rsu_tile.v))
 $(foreach corner,$(DELIVERY_CORNERS),\
-    $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).lib,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib))\
-    $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).spef,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)))
-$(eval $(call delivery_sdc,$(TILE_DELIVERY)/rsu_tile.func.sdc,$(HANDOFF_VIEWS)/rsu_tile.func.sdc))
-$(eval $(call delivery_sdc,$(TILE_DELIVERY)/rsu_tile.shift.sdc,$(DELIVERY_SCRATCH)/rsu_tile.shift.sdc))
-
-# Write the tile's shift constraints as the timer holds them on the extracted layout, like the functional
-# ones of the final stage
-$(DELIVERY_SCRATCH)/rsu_tile.shift.sdc: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu_tile.SS.spef \
-        $(SDC_SHIFT_rsu_tile) flow/handoff_sdc.tcl
-	@echo "handoff: rsu_tile shift constraints"
-	@mkdir -p $(@D)
-	@$(TILE_BACKEND_ENV) FLOW_HANDOFF_SETTINGS=flow/corners.tcl FLOW_HANDOFF_STAGE=11_final \
-	    FLOW_HANDOFF_SPEF=$(HANDOFF_VIEWS)/rsu_tile.SS.spef FLOW_HANDOFF_MODE_SDC=$(SDC_SHIFT_rsu_tile) FLOW_HANDOFF_SDC=$@ \
-	    $(call layout_stage,flow/handoff_sdc.tcl,$(DELIVERY_SCRATCH)/rsu_tile.shift.log)
+    $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).spef,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef))\
+    $(foreach mode,$(DELIVERY_MODES),\
+        $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(mode).$(corner).lib,$(HANDOFF_VIEWS)/rsu_tile.$(mode).$(corner).lib))))
+$(foreach mode,$(DELIVERY_MODES),\
+    $(eval $(call delivery_sdc,$(TILE_DELIVERY)/rsu_tile.$(mode).sdc,$(HANDOFF_VIEWS)/rsu_tile.$(mode).sdc)))
 
 # Top views. The one extraction of the top is delivered under each corner's name, as the tile's is.
 TOP_DELIVERY = $(DELIVERY)/colugo_rsu
@@ -62,25 +53,19 @@ $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.gds,$(TOP_HANDOFF)/final.
 $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.lef,$(TOP_VIEWS)/colugo_rsu.lef))
 $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.v,$(TOP_HANDOFF)/colugo_rsu.v))
 $(foreach corner,$(DELIVERY_CORNERS),\
-    $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).lib,$(TOP_VIEWS)/colugo_rsu.$(corner).lib))\
-    $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).spef,$(TOP_HANDOFF)/colugo_rsu.spef)))
-$(eval $(call delivery_sdc,$(TOP_DELIVERY)/colugo_rsu.func.sdc,$(TOP_VIEWS)/colugo_rsu.func.sdc))
-$(eval $(call delivery_sdc,$(TOP_DELIVERY)/colugo_rsu.shift.sdc,$(DELIVERY_SCRATCH)/colugo_rsu.shift.sdc))
-
-$(DELIVERY_SCRATCH)/colugo_rsu.shift.sdc: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef \
-        $(SDC_SHIFT_colugo_rsu) flow/handoff_sdc.tcl
-	@echo "handoff: colugo_rsu shift constraints"
-	@mkdir -p $(@D)
-	@$(TOP_BACKEND_ENV) FLOW_HANDOFF_SETTINGS=flow/top/back_end.tcl FLOW_HANDOFF_STAGE=12_final \
-	    FLOW_HANDOFF_SPEF=$(TOP_HANDOFF)/colugo_rsu.spef FLOW_HANDOFF_MODE_SDC=$(SDC_SHIFT_colugo_rsu) FLOW_HANDOFF_SDC=$@ \
-	    $(call layout_stage,flow/handoff_sdc.tcl,$(DELIVERY_SCRATCH)/colugo_rsu.shift.log)
+    $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).spef,$(TOP_HANDOFF)/colugo_rsu.spef))\
+    $(foreach mode,$(DELIVERY_MODES),\
+        $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(mode).$(corner).lib,$(TOP_VIEWS)/colugo_rsu.$(mode).$(corner).lib))))
+$(foreach mode,$(DELIVERY_MODES),\
+    $(eval $(call delivery_sdc,$(TOP_DELIVERY)/colugo_rsu.$(mode).sdc,$(TOP_VIEWS)/colugo_rsu.$(mode).sdc)))
 
 # Read each delivered SDC in a fresh timer session with nothing but the delivered netlist and the Liberty
 # that it instantiates, once per corner, in an empty environment. Any line that the timer prints while it
-# reads the constraints fails the read: $(call delivery_read,LEVEL,MODE,CORNER,LIBERTY)
+# reads the constraints fails the read, and so does an unconstrained endpoint without a reason in the
+# source constraints: $(call delivery_read,LEVEL,MODE,CORNER,LIBERTY)
 define delivery_read
 $(DELIVERY_SCRATCH)/read/$(1).$(2).$(3).log: $(DELIVERY)/$(1)/$(1).$(2).sdc $(DELIVERY)/$(1)/$(1).v $(filter $(DELIVERY)/%,$(4)) \
-        flow/handoff_read_sdc.tcl scripts/handoff_check_sdc.py
+        flow/handoff_read_sdc.tcl scripts/handoff_check_sdc.py scripts/check_endpoints.py constraints/$(1).$(2).sdc
 	@mkdir -p $$(@D)
 	@$(PYTHON_EXE) scripts/handoff_check_sdc.py $(DELIVERY)/$(1)/$(1).$(2).sdc
 	@env -i PATH="$$$$PATH" HANDOFF_LIBS="$(4)" HANDOFF_NETLIST=$(DELIVERY)/$(1)/$(1).v HANDOFF_TOP=$(1) \
@@ -90,32 +75,49 @@ $(DELIVERY_SCRATCH)/read/$(1).$(2).$(3).log: $(DELIVERY)/$(1)/$(1).$(2).sdc $(DE
 	@if sed -n '/^handoff: reading/,/^handoff: read /p' $$@.part | grep -qivE '^(handoff: read|$$$$)'; then \
 	    sed -n '/^handoff: reading/,/^handoff: read /p' $$@.part | grep -ivE '^(handoff: read|$$$$)' | head -5; \
 	    echo "handoff: $(1) $(2) at $(3) reads with messages"; exit 1; fi
+	@$(PYTHON_EXE) scripts/check_endpoints.py $$@.part constraints/$(1).$(2).sdc | sed 's/^/    /'; \
+	    test $$$${PIPESTATUS[0]} -eq 0 || { echo "handoff: $(1) $(2) at $(3) leaves endpoints unconstrained"; exit 1; }
 	@mv $$@.part $$@
 	@echo "handoff: $(1) $(2) reads cleanly at $(3)"
 	@grep -E '^handoff: (check_setup|worst)' $$@ | sed 's/^handoff:/   /'
 endef
 
-delivery_liberty_rsu_tile = $(CORNER_LIBS_$(1))
-delivery_liberty_colugo_rsu = $(CORNER_LIBS_$(1)) $(SRAM_LIB) $(TILE_DELIVERY)/rsu_tile.$(1).lib
+delivery_liberty_rsu_tile = $(CORNER_LIBS_$(2))
+delivery_liberty_colugo_rsu = $(CORNER_LIBS_$(2)) $(SRAM_LIB) $(TILE_DELIVERY)/rsu_tile.$(1).$(2).lib
 DELIVERY_READS = $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
                  $(DELIVERY_SCRATCH)/read/$(level).$(mode).$(corner).log)))
 $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
-    $(eval $(call delivery_read,$(level),$(mode),$(corner),$(call delivery_liberty_$(level),$(corner)))))))
+    $(eval $(call delivery_read,$(level),$(mode),$(corner),$(call delivery_liberty_$(level),$(mode),$(corner)))))))
+
+# Hold each delivered timing model's minimum period to its mode's clock periods:
+# $(call delivery_period,LEVEL,MODE,CORNER)
+define delivery_period
+$(DELIVERY_SCRATCH)/period/$(1).$(2).$(3).log: $(DELIVERY)/$(1)/$(1).$(2).$(3).lib $(DELIVERY)/$(1)/$(1).$(2).sdc \
+        scripts/handoff_check_lib.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/handoff_check_lib.py $(DELIVERY)/$(1)/$(1).$(2).$(3).lib $(DELIVERY)/$(1)/$(1).$(2).sdc > $$@.part \
+	    || { cat $$@.part; echo "handoff: $(1) $(2) at $(3) has a minimum period above its clock"; exit 1; }
+	@mv $$@.part $$@
+	@grep -E '^minimum period: \S+ [0-9]' $$@ | sed 's/^minimum period:/    $(1) $(2) $(3):/'
+endef
+DELIVERY_PERIODS = $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
+                   $(DELIVERY_SCRATCH)/period/$(level).$(mode).$(corner).log)))
+$(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
+    $(eval $(call delivery_period,$(level),$(mode),$(corner))))))
 
 # Rewrite the manifest when the commit or an explicit RUN changes, and not for a new date
 $(DELIVERY_SCRATCH)/manifest.key: FORCE
 	@mkdir -p $(@D)
 	@STAMP_WORDS="$(DELIVERY_COMMIT) $(RUN)" $(STAMP) $@ scripts/manifest.py
 
-# Manifest, written once every SDC has read cleanly. The top must have been built on the delivered tile:
-# the views it read are the delivered ones, and its GDS was merged after the tile's.
-$(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_SCRATCH)/manifest.key
+# Manifest, written once every view has passed its checks. The top must have been built on this build's
+# tile: the views that its flow read are the tile's own, and its GDS merged the delivered tile GDS.
+$(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_PERIODS) \
+        $(DELIVERY_SCRATCH)/manifest.key
 	@for view in $(TOP_ROUTED_TILE_FILES); do \
-	    cmp -s $$view $(TILE_DELIVERY)/$$(basename $$view) \
-	        || { echo "handoff: the top was built on $$view, which differs from the delivered tile's"; exit 1; }; \
+	    cmp -s $$view $(HANDOFF_VIEWS)/$$(basename $$view) \
+	        || { echo "handoff: the top was built on $$view, which differs from this build's tile view"; exit 1; }; \
 	done
-	@test ! $(TOP_ROUTED_TILE_GDS) -nt $(TOP_HANDOFF)/final.gds \
-	    || { echo "handoff: $(TOP_ROUTED_TILE_GDS) is newer than the top's GDS; merge the top again (make gds-top)"; exit 1; }
 	@cmp -s $(TOP_ROUTED_TILE_GDS) $(TILE_DELIVERY)/rsu_tile.gds \
 	    || { echo "handoff: the top merged $(TOP_ROUTED_TILE_GDS), which differs from the delivered tile GDS"; exit 1; }
 	@$(PYTHON_EXE) scripts/manifest.py write --root $(DELIVERY) --commit "$(DELIVERY_COMMIT)" --run "$(DELIVERY_RUN)" \
@@ -129,10 +131,20 @@ handoff-check:
 	@$(PYTHON_EXE) scripts/manifest.py check $(DELIVERY)/MANIFEST.tsv
 
 # Each check must fail on a bad input: the source constraints, which source a helper, the tile's
-# constraints with the slow library named, read at TT, and a delivered view changed after its manifest
+# constraints with the slow library named, read at TT, a timing model against a clock shorter than its
+# minimum period, the tile's shift read held to the functional constraints' reasons, and a delivered view
+# changed after its manifest
 DELIVERY_BAD = $(DELIVERY_SCRATCH)/bad
-handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef
+handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef \
+        $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(DELIVERY_SCRATCH)/read/rsu_tile.shift.SS.log
 	@rm -rf $(DELIVERY_BAD) && mkdir -p $(DELIVERY_BAD)/views
+	@sed -E 's/^(create_clock .*-period )[0-9.]+/\1500.0000/' $(TILE_DELIVERY)/rsu_tile.func.sdc > $(DELIVERY_BAD)/short_clock.sdc
+	@if $(PYTHON_EXE) scripts/handoff_check_lib.py $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(DELIVERY_BAD)/short_clock.sdc \
+	    > $(DELIVERY_BAD)/period.log; then echo "handoff-bad: a 500 ps clock passed the minimum period check"; exit 1; fi
+	@tail -1 $(DELIVERY_BAD)/period.log
+	@if $(PYTHON_EXE) scripts/check_endpoints.py $(DELIVERY_SCRATCH)/read/rsu_tile.shift.SS.log $(SDC_FUNC_rsu_tile) \
+	    > $(DELIVERY_BAD)/endpoints.log; then echo "handoff-bad: the shift read passed without its reasons"; exit 1; fi
+	@tail -1 $(DELIVERY_BAD)/endpoints.log
 	@if $(PYTHON_EXE) scripts/handoff_check_sdc.py $(SDC_FUNC_rsu_tile) > $(DELIVERY_BAD)/sdc.log; then \
 	    echo "handoff-bad: $(SDC_FUNC_rsu_tile) passed the closed-SDC check"; exit 1; fi
 	@tail -1 $(DELIVERY_BAD)/sdc.log
