@@ -63,7 +63,10 @@ def main():
     if errors:
         return 1
 
-    merged.write(out_file)
+    # Write no time stamps, so that two builds of one layout give the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(out_file, save_options)
     print(f"stream: wrote {out_file}")
     return 0
 

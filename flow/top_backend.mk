@@ -43,9 +43,12 @@ $(TOP_FINAL_FILES): $(TOP_BUILD)/12_final.odb ;
 
 # Merge the routed DEF with the kit's cells and the routed tile. The kit ships no layout for its fakeram, so
 # the SRAM cell stays empty, as sign-off expects of a macro without a GDS.
-$(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF)/final.def flow/stream_gds.py
+# The merge is stamped with the tile's GDS and LEF, so that a new tile layout merges the top again.
+$(TOP_HANDOFF)/gds.key: FORCE
+	@$(STAMP) $@ $(TOP_ROUTED_TILE_GDS) $(TOP_ROUTED_TILE_LEF) $(SRAM_LEF)
+
+$(TOP_HANDOFF)/final.gds: $(TOP_HANDOFF)/final.def flow/stream_gds.py $(TOP_HANDOFF)/gds.key
 	@echo "== colugo_rsu: GDS"
-	@test -f $(TOP_ROUTED_TILE_GDS) || { echo "GDS: $(TOP_ROUTED_TILE_GDS) is missing"; exit 1; }
 	@FLOW_TOP=colugo_rsu FLOW_GDS_DEF=$< FLOW_GDS=$(TOP_HANDOFF)/partial.gds FLOW_GDS_ALLOW_EMPTY='fakeram_.*' \
 	    CELL_LEFS="$(CELL_LEFS) $(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" CELL_GDS="$(TOP_ROUTED_TILE_GDS) $(CELL_GDS)" \
 	    $(PYTHON_EXE) flow/stream_gds.py > $(TOP_HANDOFF)/stream.log 2>&1 \
