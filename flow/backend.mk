@@ -55,6 +55,19 @@ $(HANDOFF_VIEWS)/rsu_tile.lef: $(TILE_BUILD)/11_final.odb flow/abstract.tcl
 	@echo "== rsu_tile: LEF abstract"
 	@$(TILE_BACKEND_ENV) $(call layout_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
+# Delivered abstract: the flow's with its pins cut out of the obstructions. The top reads the flow's own,
+# which must stay as it is, or every top stage would run again. M6 stays blocked but for the supply pins,
+# because the tile also routes signals on M6 between its straps and was extracted and timed with nothing
+# beside or above them, as the top, which blocks M6 over the tile, uses it.
+HANDOFF_ACCESS = $(HANDOFF)/access
+$(HANDOFF_ACCESS)/rsu_tile.lef: $(HANDOFF_VIEWS)/rsu_tile.lef flow/abstract_access.py
+	@echo "== rsu_tile: abstract with open pins"
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/abstract_access.py --tech $(TECH_LEF) --abstract $< --out $@.part \
+	    > $(HANDOFF_ACCESS)/access.log 2>&1 || { tail $(HANDOFF_ACCESS)/access.log; exit 1; }
+	@mv $@.part $@
+	@grep -E '^access: M[0-9]+:' $(HANDOFF_ACCESS)/access.log
+
 # Constraints of the timing models. The input driver is left out, because write_timing_model would count it
 # into every arc, and the scan enable is left free, so that the top can time both modes from one model. The
 # derates are left out too: the top derates the model's arcs itself, and a derated clock latency would make
@@ -69,7 +82,8 @@ $(HANDOFF_VIEWS)/rsu_tile.%.lib: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIEWS)/rsu
 	@$(TILE_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(HANDOFF)/model.sdc \
 	    $(call layout_stage,flow/timing_model.tcl,$(HANDOFF)/timing_model_$*.log)
 
-HANDOFF_VIEW_FILES = $(HANDOFF_VIEWS)/rsu_tile.lef $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib) \
+HANDOFF_VIEW_FILES = $(HANDOFF_VIEWS)/rsu_tile.lef $(HANDOFF_ACCESS)/rsu_tile.lef \
+                  $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib) \
                   $(HANDOFF_VIEWS)/rsu_tile.v $(HANDOFF_VIEWS)/rsu_tile.func.sdc \
                   $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/rsu_tile.$(corner).spef)
 

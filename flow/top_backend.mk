@@ -61,12 +61,21 @@ $(TOP_HANDOFF)/reports/top_routed.png: $(TOP_HANDOFF)/final.def flow/top/picture
 
 # Hand-off views: LEF abstract and constraints, then the Liberty of each corner, each in a session of its own
 TOP_VIEWS = $(TOP_HANDOFF)/views
+TOP_ACCESS = $(TOP_HANDOFF)/access
 $(TOP_VIEWS)/colugo_rsu.lef: $(TOP_BUILD)/12_final.odb flow/top/abstract.tcl
 	@echo "== colugo_rsu: LEF abstract and constraints"
 	@$(TOP_BACKEND_ENV) $(call layout_stage,flow/top/abstract.tcl,$(TOP_HANDOFF)/abstract.log)
 
-$(TOP_VIEWS)/colugo_rsu.func.sdc: $(TOP_VIEWS)/colugo_rsu.lef
+$(TOP_VIEWS)/colugo_rsu.func.sdc $(TOP_ACCESS)/colugo_rsu.shapes.lef: $(TOP_VIEWS)/colugo_rsu.lef
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+# Delivered abstract: M1 to M7 blocked but for the pins and their clearance, M8 and M9 by their real shapes
+$(TOP_ACCESS)/colugo_rsu.lef: $(TOP_VIEWS)/colugo_rsu.lef $(TOP_ACCESS)/colugo_rsu.shapes.lef flow/abstract_access.py
+	@echo "== colugo_rsu: abstract with open pins"
+	@$(PYTHON_EXE) flow/abstract_access.py --tech $(TECH_LEF) --abstract $< --shapes $(TOP_ACCESS)/colugo_rsu.shapes.lef \
+	    --shape-layers "M8 M9" --out $@.part > $(TOP_ACCESS)/access.log 2>&1 || { tail $(TOP_ACCESS)/access.log; exit 1; }
+	@mv $@.part $@
+	@grep -E '^access: M[0-9]+:' $(TOP_ACCESS)/access.log
 
 # Constraints of the timing models, without the input drivers, the case analysis and the derates, as for the tile
 $(TOP_HANDOFF)/model.sdc: $(SDC_FUNC_colugo_rsu) flow/top_backend.mk
@@ -80,7 +89,7 @@ $(TOP_VIEWS)/colugo_rsu.%.lib: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_r
 	@$(TOP_BACKEND_ENV) FLOW_CORNER=$* FLOW_CORNER_LIBS="$(CORNER_LIBS_$*)" FLOW_MODEL_SDC=$(TOP_HANDOFF)/model.sdc \
 	    $(call layout_stage,flow/top/timing_model.tcl,$(TOP_HANDOFF)/timing_model_$*.log)
 
-TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc \
+TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_ACCESS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc \
                  $(foreach corner,SS TT FF,$(TOP_VIEWS)/colugo_rsu.$(corner).lib)
 
 .PHONY: clock-tree-top global-route-top route-top final-top gds-top handoff-views-top backend-top signoff-top-slack

@@ -10,6 +10,12 @@ file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/$level.lef
 puts "views: $views/$level.lef"
 
+# Write the real shapes too, from which the delivered abstract takes M8 and M9
+set access $::env(FLOW_OUT)/access
+file mkdir $access
+write_abstract_lef $access/$level.shapes.lef
+puts "views: $access/$level.shapes.lef"
+
 # Write the functional constraints as the timer holds them on the extracted layout
 read_spef $::env(FLOW_OUT)/$level.spef
 read_tree_constraints
