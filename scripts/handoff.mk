@@ -38,7 +38,7 @@ endef
 # Lane tile views
 TILE_DELIVERY = $(DELIVERY)/rsu_tile
 $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.gds,$(HANDOFF)/final.gds))
-$(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.lef,$(HANDOFF_VIEWS)/rsu_tile.lef))
+$(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.lef,$(HANDOFF_ACCESS)/rsu_tile.lef))
 $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.v,$(HANDOFF_VIEWS)/rsu_tile.v))
 $(foreach corner,$(DELIVERY_CORNERS),\
     $(eval $(call delivery_copy,$(TILE_DELIVERY)/rsu_tile.$(corner).lib,$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib))\
@@ -59,7 +59,7 @@ $(DELIVERY_SCRATCH)/rsu_tile.shift.sdc: $(TILE_BUILD)/11_final.odb $(HANDOFF_VIE
 # Top views. The one extraction of the top is delivered under each corner's name, as the tile's is.
 TOP_DELIVERY = $(DELIVERY)/colugo_rsu
 $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.gds,$(TOP_HANDOFF)/final.gds))
-$(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.lef,$(TOP_VIEWS)/colugo_rsu.lef))
+$(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.lef,$(TOP_ACCESS)/colugo_rsu.lef))
 $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.v,$(TOP_HANDOFF)/colugo_rsu.v))
 $(foreach corner,$(DELIVERY_CORNERS),\
     $(eval $(call delivery_copy,$(TOP_DELIVERY)/colugo_rsu.$(corner).lib,$(TOP_VIEWS)/colugo_rsu.$(corner).lib))\
@@ -102,17 +102,34 @@ DELIVERY_READS = $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MO
 $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
     $(eval $(call delivery_read,$(level),$(mode),$(corner),$(call delivery_liberty_$(level),$(corner)))))))
 
+# Check that each delivered abstract leaves every pin shape free of obstructions on its layer and carries
+# the pins as the flow wrote them: $(call delivery_lef,LEVEL,FLOW_LEF)
+define delivery_lef
+$(DELIVERY_SCRATCH)/lef/$(1).log: $(DELIVERY)/$(1)/$(1).lef $(2) scripts/handoff_check_lef.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY)/$(1)/$(1).lef --macro $(1) --pins-of $(2) > $$@.part \
+	    || { cat $$@.part; echo "handoff: $(1) abstract has pins that the router cannot reach"; exit 1; }
+	@mv $$@.part $$@
+	@tail -1 $$@
+endef
+
+$(eval $(call delivery_lef,rsu_tile,$(HANDOFF_VIEWS)/rsu_tile.lef))
+$(eval $(call delivery_lef,colugo_rsu,$(TOP_VIEWS)/colugo_rsu.lef))
+DELIVERY_LEF_CHECKS = $(foreach level,$(DELIVERY_LEVELS),$(DELIVERY_SCRATCH)/lef/$(level).log)
+
 # Rewrite the manifest when the commit or an explicit RUN changes, and not for a new date
 $(DELIVERY_SCRATCH)/manifest.key: FORCE
 	@mkdir -p $(@D)
 	@STAMP_WORDS="$(DELIVERY_COMMIT) $(RUN)" $(STAMP) $@ scripts/manifest.py
 
-# Manifest, written once every SDC has read cleanly. The top must have been built on the delivered tile:
-# the views it read are the delivered ones, and its GDS was merged after the tile's.
-$(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_SCRATCH)/manifest.key
+# Manifest, written once every SDC has read cleanly and every abstract has passed. The top must have been
+# built on the delivered tile: the views it read are this build's flow views, from which the delivered ones
+# are made (the abstract with its pins opened), and its GDS was merged after the tile's.
+$(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_LEF_CHECKS) \
+        $(DELIVERY_SCRATCH)/manifest.key
 	@for view in $(TOP_ROUTED_TILE_FILES); do \
-	    cmp -s $$view $(TILE_DELIVERY)/$$(basename $$view) \
-	        || { echo "handoff: the top was built on $$view, which differs from the delivered tile's"; exit 1; }; \
+	    cmp -s $$view $(HANDOFF_VIEWS)/$$(basename $$view) \
+	        || { echo "handoff: the top was built on $$view, which differs from $(HANDOFF_VIEWS)"; exit 1; }; \
 	done
 	@test ! $(TOP_ROUTED_TILE_GDS) -nt $(TOP_HANDOFF)/final.gds \
 	    || { echo "handoff: $(TOP_ROUTED_TILE_GDS) is newer than the top's GDS; merge the top again (make gds-top)"; exit 1; }
@@ -129,9 +146,11 @@ handoff-check:
 	@$(PYTHON_EXE) scripts/manifest.py check $(DELIVERY)/MANIFEST.tsv
 
 # Each check must fail on a bad input: the source constraints, which source a helper, the tile's
-# constraints with the slow library named, read at TT, and a delivered view changed after its manifest
+# constraints with the slow library named, read at TT, the flow's tile abstract, whose obstructions cover
+# its pins, the delivered one with a pin drawn as a polygon, and a delivered view changed after its manifest
 DELIVERY_BAD = $(DELIVERY_SCRATCH)/bad
-handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef
+handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef \
+        $(HANDOFF_VIEWS)/rsu_tile.lef
 	@rm -rf $(DELIVERY_BAD) && mkdir -p $(DELIVERY_BAD)/views
 	@if $(PYTHON_EXE) scripts/handoff_check_sdc.py $(SDC_FUNC_rsu_tile) > $(DELIVERY_BAD)/sdc.log; then \
 	    echo "handoff-bad: $(SDC_FUNC_rsu_tile) passed the closed-SDC check"; exit 1; fi
@@ -142,6 +161,18 @@ handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TI
 	if sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -qivE '^(handoff: read|$$)'; then \
 	    sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -ivE '^(handoff: read|$$)' | head -1; \
 	else echo "handoff-bad: the tile's constraints as written read cleanly at TT"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(HANDOFF_VIEWS)/rsu_tile.lef --macro rsu_tile \
+	    > $(DELIVERY_BAD)/lef.log; then echo "handoff-bad: the flow's tile abstract passed the pin check"; exit 1; fi
+	@grep -q 'lie under an obstruction' $(DELIVERY_BAD)/lef.log \
+	    || { cat $(DELIVERY_BAD)/lef.log; echo "handoff-bad: the pin check failed the flow's abstract for another reason"; exit 1; }
+	@head -2 $(DELIVERY_BAD)/lef.log | tail -1; tail -1 $(DELIVERY_BAD)/lef.log
+	@sed -E '0,/^ +RECT /s/^( +)RECT +([^ ]+) ([^ ]+) ([^ ]+) ([^ ]+) ;/\1POLYGON \2 \3 \4 \3 \4 \5 \2 \5 ;/' \
+	    $(TILE_DELIVERY)/rsu_tile.lef > $(DELIVERY_BAD)/polygon.lef
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/polygon.lef --macro rsu_tile \
+	    > $(DELIVERY_BAD)/polygon.log; then echo "handoff-bad: a pin drawn as a polygon passed the pin check"; exit 1; fi
+	@grep -q 'unexpected POLYGON' $(DELIVERY_BAD)/polygon.log \
+	    || { cat $(DELIVERY_BAD)/polygon.log; echo "handoff-bad: the pin check failed the polygon for another reason"; exit 1; }
+	@tail -1 $(DELIVERY_BAD)/polygon.log
 	@cp $(TILE_DELIVERY)/rsu_tile.lef $(DELIVERY_BAD)/views/
 	@$(PYTHON_EXE) scripts/manifest.py write --root $(DELIVERY_BAD)/views --commit bad --run bad \
 	    --out $(DELIVERY_BAD)/views/MANIFEST.tsv rsu_tile.lef > /dev/null
