@@ -63,12 +63,21 @@ $(TOP_HANDOFF)/reports/top_routed.png: $(TOP_HANDOFF)/final.def flow/top/picture
 
 # Hand-off views: LEF abstract and functional constraints
 TOP_VIEWS = $(TOP_HANDOFF)/views
+TOP_ACCESS = $(TOP_HANDOFF)/access
 $(TOP_VIEWS)/colugo_rsu.lef: $(TOP_BUILD)/12_final.odb flow/top/abstract.tcl
 	@echo "== colugo_rsu: LEF abstract and constraints"
 	@$(TOP_BACKEND_ENV) $(call layout_stage,flow/top/abstract.tcl,$(TOP_HANDOFF)/abstract.log)
 
-$(TOP_VIEWS)/colugo_rsu.func.sdc: $(TOP_VIEWS)/colugo_rsu.lef
+$(TOP_VIEWS)/colugo_rsu.func.sdc $(TOP_ACCESS)/colugo_rsu.shapes.lef: $(TOP_VIEWS)/colugo_rsu.lef
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+# Delivered abstract: M1 to M7 blocked but for the pins and their clearance, M8 and M9 by their real shapes
+$(TOP_ACCESS)/colugo_rsu.lef: $(TOP_VIEWS)/colugo_rsu.lef $(TOP_ACCESS)/colugo_rsu.shapes.lef flow/abstract_access.py
+	@echo "== colugo_rsu: abstract with open pins"
+	@$(PYTHON_EXE) flow/abstract_access.py --tech $(TECH_LEF) --abstract $< --shapes $(TOP_ACCESS)/colugo_rsu.shapes.lef \
+	    --shape-layers "M8 M9" --out $@.part > $(TOP_ACCESS)/access.log 2>&1 || { tail $(TOP_ACCESS)/access.log; exit 1; }
+	@mv $@.part $@
+	@grep -E '^access: M[0-9]+:' $(TOP_ACCESS)/access.log
 
 # Shift mode on the final layout, timed from its own constraints, which are then delivered as the timer holds them
 $(TOP_VIEWS)/colugo_rsu.shift.sdc: $(TOP_BUILD)/12_final.odb $(TOP_HANDOFF)/colugo_rsu.spef $(SDC_SHIFT_colugo_rsu) \
@@ -98,7 +107,7 @@ $(TOP_HANDOFF)/model.func.sdc $(TOP_HANDOFF)/model.shift.sdc:
 	@mkdir -p $(@D)
 	@grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty' $< > $@
 
-TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc $(TOP_VIEWS)/colugo_rsu.shift.sdc \
+TOP_VIEW_FILES = $(TOP_VIEWS)/colugo_rsu.lef $(TOP_ACCESS)/colugo_rsu.lef $(TOP_VIEWS)/colugo_rsu.func.sdc $(TOP_VIEWS)/colugo_rsu.shift.sdc \
                  $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP_VIEWS)/colugo_rsu.$(mode).$(corner).lib))
 
 .PHONY: clock-tree-top global-route-top route-top final-top gds-top handoff-views-top backend-top signoff-top-slack
