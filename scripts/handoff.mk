@@ -148,19 +148,24 @@ handoff-check:
 
 # Each check must fail on a bad input: the source constraints, which source a helper, the tile's
 # constraints with the slow library named, read at TT, a timing model against a clock shorter than its
-# minimum period, the tile's shift read held to the functional constraints' reasons, the flow's tile abstract,
+# minimum period, the tile's shift constraints with scan_en held at the port, the flow's tile abstract,
 # whose obstructions cover its pins, the delivered one with a pin drawn as a polygon, and a delivered view
 # changed after its manifest
 DELIVERY_BAD = $(DELIVERY_SCRATCH)/bad
 handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef \
-        $(HANDOFF_VIEWS)/rsu_tile.lef $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(DELIVERY_SCRATCH)/read/rsu_tile.shift.SS.log
+        $(HANDOFF_VIEWS)/rsu_tile.lef $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(TILE_DELIVERY)/rsu_tile.shift.sdc
 	@rm -rf $(DELIVERY_BAD) && mkdir -p $(DELIVERY_BAD)/views
 	@sed -E 's/^(create_clock .*-period )[0-9.]+/\1500.0000/' $(TILE_DELIVERY)/rsu_tile.func.sdc > $(DELIVERY_BAD)/short_clock.sdc
 	@if $(PYTHON_EXE) scripts/handoff_check_lib.py $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(DELIVERY_BAD)/short_clock.sdc \
 	    > $(DELIVERY_BAD)/period.log; then echo "handoff-bad: a 500 ps clock passed the minimum period check"; exit 1; fi
 	@tail -1 $(DELIVERY_BAD)/period.log
-	@if $(PYTHON_EXE) scripts/check_endpoints.py $(DELIVERY_SCRATCH)/read/rsu_tile.shift.SS.log $(SDC_FUNC_rsu_tile) \
-	    > $(DELIVERY_BAD)/endpoints.log; then echo "handoff-bad: the shift read passed without its reasons"; exit 1; fi
+	@grep -v '^set_case_analysis' $(TILE_DELIVERY)/rsu_tile.shift.sdc > $(DELIVERY_BAD)/port_case.sdc
+	@echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $(DELIVERY_BAD)/port_case.sdc
+	@env -i PATH="$$PATH" HANDOFF_LIBS="$(CORNER_LIBS_TT)" HANDOFF_NETLIST=$(TILE_DELIVERY)/rsu_tile.v HANDOFF_TOP=rsu_tile \
+	    HANDOFF_SDC=$(DELIVERY_BAD)/port_case.sdc $(STA) -no_init -no_splash -exit flow/handoff_read_sdc.tcl \
+	    > $(DELIVERY_BAD)/port_case.log 2>&1
+	@if $(PYTHON_EXE) scripts/check_endpoints.py $(DELIVERY_BAD)/port_case.log $(SDC_SHIFT_rsu_tile) \
+	    > $(DELIVERY_BAD)/endpoints.log; then echo "handoff-bad: scan_en held at the port passed the endpoint check"; exit 1; fi
 	@tail -1 $(DELIVERY_BAD)/endpoints.log
 	@if $(PYTHON_EXE) scripts/handoff_check_sdc.py $(SDC_FUNC_rsu_tile) > $(DELIVERY_BAD)/sdc.log; then \
 	    echo "handoff-bad: $(SDC_FUNC_rsu_tile) passed the closed-SDC check"; exit 1; fi
