@@ -18,7 +18,7 @@ colugo_rsu,period_ns,0.889
 colugo_rsu,power_mw,239.392
 colugo_rsu,setup_slack_ns,0.008625
 colugo_rsu,synth_cells,23699
-colugo_rsu,timed_endpoints,49187
+colugo_rsu,timed_endpoints,49252
 colugo_rsu,wire_length_um,806935
 rsu_tile,bench_load_end_ns,2202.8
 rsu_tile,bench_load_start_ns,84.5
