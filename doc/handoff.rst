@@ -9,7 +9,7 @@ their own. You run it after the back end of both levels:
 
 .. code-block:: sh
 
-   make THREADS=4 handoff RUN=r11
+   make THREADS=4 handoff RUN=r13
 
 The target depends on the routed layouts, so a stale stage is built again
 first. Run it on a finished build, and watch for ``== LEVEL: stage`` lines
@@ -33,12 +33,14 @@ the folder name).
      - Final merged layout. The top holds the tile layouts. The SRAM cells
        stay empty, because the kit has no layout for its fakeram.
    * - ``LEVEL.lef``
-     - Abstract with the pins and supply straps, every routing layer that
-       the level uses blocked over its whole area
-   * - ``LEVEL.SS.lib``, ``LEVEL.TT.lib``, ``LEVEL.FF.lib``
-     - Timing model of each corner, each written in a layout session with
-       that corner alone loaded, from the functional constraints without
-       input drivers, case analysis or derates
+     - Abstract with the pins and supply straps. The routing layers that
+       the level uses are blocked over its whole area except at each pin,
+       which is left open with the layer's minimum spacing around it. On
+       the top, M8 and M9 are blocked only where the top has metal that is
+       not a pin, so the M9 supply pins are open.
+   * - ``LEVEL.MODE.CORNER.lib``
+     - Timing model for each mode (``func``, ``shift``) and corner (SS, TT,
+       FF), each written in a layout session with that corner alone loaded
    * - ``LEVEL.v``
      - Routed netlist without taps, decaps and fillers
    * - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
@@ -49,9 +51,26 @@ the folder name).
 
 The kit's extraction rules hold one corner only, so the three SPEF files of
 a level come from one extraction and are the same file under three names.
-The tile is delivered with the views that the top was built on, and
-``make handoff`` stops if the tile views or the tile GDS that the top read
-differ from the delivered ones.
+
+The flow keeps views of its own beside the delivered ones. The top was laid
+out against the tile's flow abstract, whose obstructions also cover the
+pins, and against tile models written without case analysis and derates,
+from which the top times both modes. The delivered tile abstract differs
+from the flow's only in its obstructions, and ``make handoff`` stops if the
+tile views that the top's flow read differ from this build's, or if the
+tile GDS that the top merged differs from the delivered one.
+
+Timing models
+-------------
+
+Each model is written from its mode's constraints without the input
+drivers and the clock uncertainty. It therefore carries the sign-off
+derates of 5% on the level's own cells and wires, the mode's case analysis
+and the built clock tree, and you add the drivers, the loads and the clock
+uncertainty of your chip. Do not derate the model's arcs again. The top's
+models read the tile's model of the same mode and corner, with no further
+derate on it. The minimum period that a model gives each clock pin counts
+the derates but not the uncertainty, which the level's own sign-off adds.
 
 Constraints
 -----------
@@ -69,22 +88,42 @@ command in it must be a constraint, with no variable, no ``source`` and no
 other file read. A timer session started with an empty environment must
 then read it at SS, TT and FF, with only the delivered netlist and the
 Liberty that the netlist instantiates: the kit's cells of that corner, and
-for the top the SRAM view and the delivered tile model of the same corner.
-Any line that the timer prints while it reads the constraints fails the
-check. The logs are kept in ``build/h_handoff/read``.
+for the top the SRAM view and the delivered tile model of the same mode and
+corner. Any line that the timer prints while it reads the constraints fails
+the check. The logs are kept in ``build/h_handoff/read``.
 
 Each read also prints the summary of ``check_setup`` and the worst slacks
-on ideal wires, which do not fail it. Note that the ``shift`` files leave
-most registers unconstrained in such a session. With ``scan_en`` held at 1
-the timer passes no clock edge through a clock gate, so in the run
-``2026-12-24-154dd6d`` it reported 6,293 unconstrained endpoints in the
-tile, where it timed no path at all, and 15,768 in the top. Time the shift
-paths with the clock gates' test enable left free if you need them.
+on ideal wires, which do not fail it. It then lists the endpoints that the
+constraints leave unconstrained, and the read fails on any of them that has
+no reason in the level's source constraints, given on a comment line of the
+form ``#   unconstrained PATTERN: reason``. The top's reserved descriptor
+bits ``operand_desc[31:21]`` have such a line.
+
+The ``shift`` constraints hold ``scan_en`` at 1 at its loads and not at the
+port. A timer that holds a clock gate's test enable at 1 passes no clock
+edge through the gate, so the source constraints walk ``scan_en`` through
+its buffers and inverters and leave the clock gates' test enables out. The
+delivered files carry the resulting list of pins, and the port reaches only
+the test enables, which are timed from it.
+
+Before the manifest is written, each timing model's minimum period at each
+corner is compared with the period of the clock on that pin in the model's
+mode, and each delivered abstract is read by a check that fails where a pin
+shape lies under an obstruction of its layer, or where its pins differ from
+those that the layout tool wrote. The logs are kept in
+``build/h_handoff/period`` and ``build/h_handoff/lef``.
 
 ``make handoff-bad`` shows each check failing once. It feeds the closed-SDC
 check the tile's source constraints, reads the tile's SDC with the slow
-library still named in a session that loads TT, and checks a manifest after
+library still named in a session that loads TT, holds the tile's ``func``
+model at SS to a 500 ps clock, holds the tile's ``shift`` read to the
+reasons of the functional constraints, checks the flow's tile abstract and
+the delivered one with a pin drawn as a polygon, and checks a manifest after
 its view was changed.
+
+The GDS files are written without time stamps, so two builds of one layout
+give the same bytes, and the top's GDS is merged again whenever the content
+of the tile's GDS or LEF changes.
 
 Manifest
 --------

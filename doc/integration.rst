@@ -15,13 +15,18 @@ of both levels from which the figures were read, and clean builds repeat it
 exactly (the tile's final DEF came out identical in two later builds,
 r11). Run r12 is release 1.0, the clean build of commit 633596b: its final
 layouts of both levels are r10's to the byte, its sign-off runs passed at
-the release bars, and its power report repeats r11's figures. Positions are in um from the macro's lower left corner.
+the release bars, and its power report repeats r11's figures. Run r13 is
+release 1.0.1, which keeps those layouts to the byte and changes only the
+delivered views. Positions are in um from the macro's lower left corner.
 
 Pins
 ----
 
-The abstract blocks M1 to M9 over the whole macro, so you cannot route chip
-signals across the unit. Every signal pin is a shape 0.024 um wide and
+The abstract blocks M1 to M7 over the whole macro except at the pins, so you
+cannot route chip signals across the unit below M8. Each pin is left open
+with the layer's minimum spacing around it (0.024 um on M4 and M5). On M8
+the abstract blocks only the unit's supply straps, and on M9 nothing but
+the supply pins themselves. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, on M5 at the north and south edges and on M4 at
 the west edge, with a minimum pitch of 0.096 um. The supply pins are the M9
 straps described under `Power`_.
@@ -119,7 +124,7 @@ them for a rising edge with 20 ps of transition at the pin. The views hold
 the full tables from 0 to about 320 ps of transition, and the falling edge
 comes later (at SS, ``clk`` 379.1 to 460.1 ps).
 
-.. list-table:: Published insertion delay in ps (r10)
+.. list-table:: Published insertion delay in ps (r10, unchanged in r13's func models)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -237,7 +242,7 @@ to 274.869, in pairs 8 um apart under each column of bumps:
      - y 3.16 to 273.16 every 10 um, from x 2.888 to 359.832
 
 The M8 straps, also 1.6 um wide, are not pins and are blocked in the
-abstract. The grid is built for 16 um bumps on a 50 um grid for each rail,
+abstract, and the M9 straps are open to your grid. The grid is built for 16 um bumps on a 50 um grid for each rail,
 with VSS 25 um off VDD in both directions: 48 VDD bumps centred at x 8.87 +
 50i and y 13.51 + 50j (i from 0 to 7, j from 0 to 5), and 35 VSS bumps at x
 33.87 + 50i and y 38.51 + 50j (i from 0 to 6, j from 0 to 4). Each bump feeds
@@ -307,12 +312,42 @@ Views
 
 ``make handoff`` collects the views of both levels after their back end,
 under ``build/handoff/colugo_rsu`` and ``build/handoff/rsu_tile``: the
-merged GDS, the LEF, Liberty at SS, TT and FF, the routed netlist, the
-parasitics, and self-contained constraints for ``func`` and ``shift``. It writes
-``build/handoff/MANIFEST.tsv`` with the size and SHA-256 checksum of each
-file and the commit and run that made them, and ``make handoff-check``
-compares a copy with it. The document *Hand-off views* describes the files,
-the constraint checks and the manifest.
+merged GDS, the LEF, a Liberty model for each mode and corner, the routed
+netlist, the parasitics, and self-contained constraints for ``func`` and
+``shift``. It writes ``build/handoff/MANIFEST.tsv`` with the size and
+SHA-256 checksum of each file and the commit and run that made them, and
+``make handoff-check`` compares a copy with it. The document *Hand-off
+views* describes the files, their checks and the manifest.
+
+The views contain the following, and you add the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Contains
+     - You add
+   * - Liberty, ``colugo_rsu.MODE.CORNER.lib``
+     - The mode's case analysis, the built clock tree, and the sign-off
+       derates of 5% on the unit's own cells and wires (10% on the SRAMs)
+     - Clock uncertainty, input drivers and output loads. No further derate
+       on the model's arcs.
+   * - Constraints, ``colugo_rsu.MODE.sdc``
+     - Clocks with the unit's uncertainty, the derates, a BUFx4_ASAP7_75t_L
+       driving every input, the loads and the port budgets of the
+       specification, as the unit was signed off
+     - Nothing, when you time the unit alone; your own clocks, drivers and
+       uncertainty when you time it in the chip
+   * - Abstract, ``colugo_rsu.lef``
+     - Pins and obstructions as under `Pins`_
+     - Your supply connection to the M9 straps
+
+A model's minimum period counts the derates but not the uncertainty. At SS
+it is 855.9 ps for ``clk`` in ``func``, against the 889 ps period, and
+960.4 ps in ``shift``, against 5 ns (r13). The insertion delays under
+`Clocks`_ come out of the models without derates, the same as in release
+1.0's models.
 
 Two more targets give you figures of the delivered layout. ``make
 power-report`` writes the rail power and current above, by corner, window,
@@ -338,10 +373,15 @@ Known limits
   passed on r10 in ``func`` and ``shift`` at SS, TT and FF with a worst
   setup slack of +1.2 ps (``func``, SS) and a worst hold slack of +3.2 ps
   (FF). Those margins are smaller than the top's own, +8.6 ps and +5.4 ps.
-* The Liberty views were written without the path exceptions that use
-  ``-through`` or ``-to``, so they may be tighter than the unit. The SS
-  view gives ``clk`` a minimum period of 922.7 ps, above the 889 ps period,
-  although the top's own sign-off met setup at SS. Your timer will report
-  this as a period violation at SS. The cause has not been traced.
 * The kit's extraction rules hold one corner, so the parasitics of every
   corner come from one extraction, and the SS power uses the TT wires.
+* Your routing on M8 between the unit's straps and on M9 between its pins
+  passes over the unit's own M7 wiring, which the unit's extraction and
+  timing views do not see. Leave a margin on those nets or keep your
+  routing off the unit.
+* Each pin is opened with the layer's minimum spacing, 0.024 um on M4 and
+  M5. The kit's rules ask 0.072 um beside wide metal, which the remaining
+  obstruction stands for, so a strict router may report a spacing error on
+  a wire that lands on some pins (513 of the 2,180 M5 pins and 24 of the
+  63 M4 pins have obstruction within 0.072 um of a long side). No chip
+  router was tried on the abstract.
