@@ -113,6 +113,12 @@ and ``scan_out*`` with 4 fF. The scan ports have 445 ps of input and output
 delay in ``func``, against ``ring_clk`` for chain 19 and ``clk`` for the
 rest. In ``shift`` every port has 2.0 ns.
 
+The reserved descriptor bits ``operand_desc[31:21]`` are read by no logic,
+so flat timing lists their 11 ports as unconstrained endpoints in both
+modes, and no other endpoint (r12 and r13). The constraints give that
+reason on an ``unconstrained`` line, which the hand-off and flat timing
+checks read.
+
 Clocks
 ------
 
