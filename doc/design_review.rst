@@ -251,3 +251,91 @@ four cycles, f32 first = 1 at full rate, the result register under a
 one-cycle drop of ready, the latency sum, the two-cycle FP32 loop timing,
 the stall paths to the gates, the pin counts, the M7 crossing and the
 capacity of the middle channel, idle power and the IR split.
+
+Review of the release 1.1 changes
+---------------------------------
+
+The plan's sections on top routing over the tiles and on the SRAM clock
+gates were reviewed against the requirements and the plan, with the kit's
+layer, capacitance and cell data. The fixes are in the plan. Neither change
+is built yet, so the tests and runs named below are the ones that will
+cover each case, and none of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A spill's last beat meets a read of the same bank in cycle k-1 and
+       is held. An enable register loaded only from the next read, the tag
+       stage before the output stage and the stall term is 0 in cycle k,
+       so the held write gets no clock edge and a later pass reads a stale
+       partial.
+     - High
+     - Load the enable from the next state of every access term, including
+       the bank's next ``held_valid_q`` and the output stage's spill last
+       beat without a stall term, and OR the local ``held_valid_q`` into
+       the gate.
+     - The bank's access assertion beside the locked bench, its directed
+       cases, and the check seen failing with the held term left out (not
+       yet run)
+   * - 21
+     - A small gate on release 1.0's early tap adds about 49 ps at SS and
+       26 ps at FF before the SRAM clock pin. The 40 ps lead drops to about
+       14 ps at FF and the SRAM inputs miss hold by about 4 ps.
+     - Medium
+     - Insert the gate before the clock tree with the pin's latency target,
+       use ``ICGx5`` or a buffer after the gate, and report the lead at SS
+       and FF and SRAM input hold at FF on extracted wires.
+     - The final stage's SRAM hold report and sign-off's hold check of the
+       release 1.1 build (not yet run)
+   * - 22
+     - A top M6 wire on the stripe's edge track runs 0.032 um from a tile
+       M6 wire for 39.5 um: 4.3 fF that neither SPEF holds, up to 22 ps on
+       a BUFx2-driven tile net against the tile's setup margin.
+     - Medium
+     - The top routes on the inner 38 of 40 tracks, keeps its clock tree
+       out of the stripes, the tile is extracted with the stripes filled by
+       grounded M6, and both levels keep 10 ps of setup margin against the
+       switching part.
+     - The tile's extraction with filled stripes and both levels' sign-off
+       slack in the release 1.1 build (not yet run)
+   * - 23
+     - With a 12 um middle channel the row pitch of 131.88 um is 2.28 um off
+       the 5.4 um strap grid, so the top's M6 straps cut 13 of the 40
+       tracks of every south-row stripe.
+     - Low
+     - Middle channel of 9.72 um (row pitch 129.6 um), and a floorplan check
+       that every tile's offset from the top's M6 grid is a multiple of
+       5.4 um.
+     - The floorplan check in CI and its bad-input run (not yet written)
+   * - 24
+     - The idle saving of the SRAM gates is the SRAM model's flat energy per
+       clock edge, and the specification's idle limit counts standard cells
+       only.
+     - Low
+     - The plan marks the saving as a model estimate, and the power report
+       gives standard-cell power apart from the SRAMs.
+     - The power report of the release 1.1 build (not yet run)
+   * - 25
+     - The access assertion fires only on a missing edge; an enable stuck
+       at 1 passes every test.
+     - Low
+     - Directed cases for each way ``ce_in`` rises, and an assertion that no
+       gated edge occurs after two idle cycles of the workload's idle
+       window.
+     - The bank tests beside the locked bench (not yet written)
+
+The review also worked these cases and found them sound: the tile's M6
+tracks after the stripes (about 741 left against 78 used), the top's access
+to the stripes through the gaps, channels and over the SRAMs, the M7 grid
+and its vias, IR drop of both levels with unchanged grids, setup and hold of
+the registered enable at the gate, long stalls and a reset in the middle,
+scan with the gates forced on, and the four-state reset of the gate's
+latch.
+

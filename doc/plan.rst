@@ -210,6 +210,66 @@ cross a tile only on M7, which runs north to south, and cross an SRAM on M5
 to M7. A link that has to pass a column goes around it through the middle
 channel or the nearer band.
 
+Top routing over the tiles (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the top has 17,309 buffers from electrical repair (run r12).
+The tiles block M1 to M6 and the top's horizontal layers are M2, M4 and M6,
+so every east-west net of the top that passes a row of tiles detours
+through the north band (y 2.2 to 13.0 um), the middle channel (132.8 to
+144.7 um) or the south band (264.6 to 274.9 um). Repeaters follow the
+length of that detour, and planned repeaters in the bands did not lower
+their count (r12, experiment E3).
+
+Release 1.1 leaves part of the tile's M6 to the top. The tile's M6 supply
+straps come in VDD and VSS pairs 0.672 um high every 5.4 um. Between two
+pairs the tile's router is kept off a stripe of 40 M6 tracks (2.56 um at
+the 0.064 um pitch), centred between the pairs, by a routing blockage in
+the tile's floorplan. The top routes only on the inner 38 tracks, so one
+empty track separates every top wire from the nearest tile wire on M6. The
+tile keeps about 1 um of M6 on each side of every pair. Its abstract blocks
+M6 everywhere except over these stripes and its pins, so the top's router
+can run east-west wires straight across a tile in the stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - M6 tracks over a tile's height
+     - 1,873 (119.88 um at 0.064 um)
+   * - Stripes per tile
+     - 21 full periods inside the tile outline, 798 tracks for the top
+       (38 of the 40 in each)
+   * - Left to the tile
+     - about 740 tracks outside the straps (with their wide-metal spacing)
+       and the stripes, against the 3,078 um of M6 wire that the tile
+       routed in r12 (about 80 tracks across its 39 um width)
+   * - Top's east-west M6 tracks across a row of tiles
+     - 798, against about 250 nets in the middle channel
+
+The stripes continue east of each tile over its bank gap and its SRAM,
+which blocks only M1 to M4, and over the channels, so a top net can cross a
+whole row on M6. For that the top's own M6 straps must fall on the tiles'
+pairs in both rows: the row pitch becomes 129.6 um (24 x 5.4 um, and 480
+cell rows), with a middle channel of 9.72 um, and the floorplan check
+asserts that every tile's y offset from the top's M6 grid is a multiple of
+5.4 um. The north and south bands gain 1.14 um each, and the outline stays
+as it is. The middle channel keeps about 330 tracks for its 250 wires, and
+the stripes take the east-west nets that detoured through it. The top's M7
+straps (10.8 um pitch) still land on the tile's M6 pins, and their vias sit
+on the straps, outside the stripes. The top's clock tree stays out of the
+stripes, so no clock edge couples into a tile net beside it.
+
+Neither level's extraction sees the other's wires. With the empty track at
+each stripe edge, a top M6 wire couples to the tile's nearest M6 wire at
+about 0.035 fF/um, 1.4 fF across a tile, and to the tile's M5 wires below at
+up to about 0.008 fF/um averaged over a vertical wire. The tile is extracted
+with every stripe track filled by grounded M6, which counts that capacitance
+to ground, and both levels keep a setup margin of 10 ps against the
+switching part, which no timer here analyses.
+
 Channel capacity
 ~~~~~~~~~~~~~~~~
 
@@ -373,6 +433,58 @@ therefore evens out the tile pins and the SRAM taps again on the extracted
 wires, before its timing repair: an early tile pin gets a delay buffer or a
 new size of the one it has, and each SRAM tap buffer takes the size that
 brings its pin nearest the 40 ps lead.
+
+SRAM clock gates (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the SRAM clocks run in every cycle, so the eight SRAMs draw
+25.24 mW at TT when the unit is idle against 25.36 mW at full load (r11
+power report, estimates), most of the unit's 28.5 mW idle. That figure is
+the SRAM model's flat energy per clock edge (1.345 pJ on each edge, whatever
+``ce_in`` is) and not a measured macro, so the saving below is a model
+estimate. The specification's idle limit counts standard cells only and is
+carried by the root gates; the power report gives standard-cell idle and
+full-load power apart from the SRAMs.
+
+Release 1.1 gates each bank's SRAM clock through the project's clock-gate
+wrapper (``rsu_clock_gate``), with ``scan_en`` as its test enable. The gate
+is enabled in the cycles in which the bank may access the SRAM: a read, a
+held write, or the last beat of a spill whether or not it stalls. The SRAM's
+own ``ce_in`` stays the exact access of release 1.0, so a stalled spill
+beat clocks the SRAM with ``ce_in`` at 0.
+
+The access terms come from far registers: ``read_valid_q`` of the operand
+staging in the north band, and the tag pipeline's output stage in the
+sequencer in the east band, whose path into the write data of SRAM 0 sets
+the top's setup slack (+8.6 ps, r12). The enable is therefore a register in
+each bank wrapper, beside its gate, loaded from the next state of every
+access term: the staging's next ``read_valid_q``, the tag stage before the
+output stage, the output stage's own spill last beat with no stall term
+(which covers a beat that stalls and a beat that goes ahead and is then
+held), and the bank's next ``held_valid_q``. The bank's ``held_valid_q``
+itself is also ORed into the gate's enable, as it is a register beside the
+gate. The far terms then keep a full cycle, the stall and ready path never
+reaches the gate, and a spill costs at most one extra SRAM edge.
+
+The gate is inserted before the clock tree is built, with the SRAM pin's
+latency target set so that the tree hangs the gate high enough for the
+40 ps lead at the pin, and it is an ``ICGx5`` (about 52 ps into the SRAM's
+clock pin at SS, 66 ps of slew) or is followed by a buffer. Put on the
+release 1.0 tap, a small gate would add about 49 ps at SS and 26 ps at FF
+between the tap and the pin, which no tap sizing takes back, and would turn
+the 22 ps of hold slack at the SRAM inputs at FF into about -4 ps. The lead
+is reported at SS and FF, and hold into the SRAM inputs at FF on extracted
+wires.
+
+A check beside the locked testbench asserts at every rising edge of ``clk``
+that the SRAM is never accessed (``ce_in`` at 1) in a cycle whose gated
+clock edge is off, and is shown failing once with an enable that leaves out
+the held write. Its directed cases cover each way ``ce_in`` rises: the
+first cycle of a held write, a read and a spill's last beat on one bank in
+one cycle, a spill's last beat that stalls for 1 and for 10 cycles and then
+goes ahead, and a reset with a held write pending. A second assertion
+checks that no gated edge occurs after two idle cycles in the sustained
+workload's idle window, which catches an enable that is on too often.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
 clocks run at 200 MHz. Each stage has a clock gate (``ICGx2_ASAP7_75t_L``
