@@ -198,6 +198,33 @@ set sram_tap_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx
 set setup_margin 10
 set hold_margin 5
 
+# The kit's delay cells, which the bar on weak cells keeps out. FLOW_HOLD_DELAY_CELLS frees them around each
+# hold repair and bars them again after it. The routed repair mends setup and hold in one call, so there
+# setup may take them too.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Value of an on-off setting of the build
+proc flow_setting {name} {
+    set value $::env($name)
+    if {$value ni {0 1}} {
+        error "setting $name is '$value', not 0 or 1"
+    }
+    return $value
+}
+
+# Run a hold repair, with the delay cells free if the build asks for them
+proc repair_hold {script} {
+    set free [flow_setting FLOW_HOLD_DELAY_CELLS]
+    if {$free} {
+        unset_dont_use $::hold_delay_cells
+        puts "hold repair: delay cells free"
+    }
+    uplevel 1 $script
+    if {$free} {
+        set_dont_use $::hold_delay_cells
+    }
+}
+
 # Repair on extracted wires, with what sign-off asks and a little in hand
 set setup_margin_routed 5
 set hold_margin_routed 2

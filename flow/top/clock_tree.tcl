@@ -144,7 +144,7 @@ report_corners "tree, before repair"
 # Repair slew and load, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,7 @@ report_corners "global route, before repair"
 # Repair on the routed estimates, then route the nets that moved
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin}
 set congestion $reports/congestion_after_repair.rpt
 file delete -force $congestion
 global_route -start_incremental

@@ -65,7 +65,7 @@ free_scan_enable
 report_corners "routed repair, after the clock edits"
 
 # Repair setup and hold and reroute
-repair_on_routes
+repair_hold repair_on_routes
 
 # Fill the gaps that the edits and the repair left in the rows, since a gap cuts the n-well off its taps.
 # Plain fillers have nothing on M1 but the rails, so they meet no routed wire.
