@@ -10,16 +10,20 @@ TOP_ROUTED_TILE_GDS ?= build/rsu_tile/final.gds
 TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.lef
 TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
 
-# Closure settings, off in the released flow: hold repair with the kit's delay cells
+# Closure settings, off in the released flow: hold repair with the kit's delay cells, and the clk chains
+# restitched by clock-tree leaf after the tree
 TOP_HOLD_DELAY_CELLS ?= 0
+TOP_SCAN_RESTITCH ?= 0
 TOP_HOLD_SETTING = TOP_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS)
+TOP_RESTITCH_SETTING = TOP_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH)
+TOP_RESTITCH_SCRIPT = $(if $(filter 1,$(TOP_SCAN_RESTITCH)),flow/top/scan_restitch.tcl)
 
 TOP_ROUTED_REPAIR = tools/routed_repair.tcl
 TOP_BACKEND_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_ROUTED_REPAIR) $(TOP_ROUTED_TILE_FILES)
 TOP_BACKEND_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) FLOW_OUT=$(TOP_HANDOFF) \
     FLOW_TILE_VIEWS=$(TOP_ROUTED_TILE_VIEWS) \
     FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) FLOW_ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) \
-    FLOW_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) \
+    FLOW_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) FLOW_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH) \
     FLOW_MACRO_LEFS="$(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" \
     FLOW_MACRO_LIBS="$(SRAM_LIB) $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.SS.lib"
 
@@ -37,7 +41,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	@grep -E '^(clock tree|tree|global route|fill|detailed route|routed repair|final)[,:]' $(TOP_BUILD)/$(1).log || true
 endef
 
-$(eval $(call top_backend_stage,7_clock_tree,top/clock_tree,$(TOP_BUILD)/6_detail_place.odb,$(TOP_HOLD_SETTING)))
+$(eval $(call top_backend_stage,7_clock_tree,top/clock_tree,$(TOP_BUILD)/6_detail_place.odb,$(TOP_HOLD_SETTING) \
+    $(TOP_RESTITCH_SETTING),$(TOP_RESTITCH_SCRIPT)))
 $(eval $(call top_backend_stage,8_global_route,top/global_route,$(TOP_BUILD)/7_clock_tree.odb,$(TOP_HOLD_SETTING)))
 $(eval $(call top_backend_stage,9_fill,fill,$(TOP_BUILD)/8_global_route.odb))
 $(eval $(call top_backend_stage,10_detail_route,detail_route,$(TOP_BUILD)/9_fill.odb))

@@ -135,6 +135,11 @@ foreach sram $srams {
 detailed_placement
 global_connect
 
+# Restitch the clk chains by tree leaf, if the build asks for it
+if {[flow_setting FLOW_SCAN_RESTITCH]} {
+    source flow/top/scan_restitch.tcl
+}
+
 # Read the constraints again, on wire estimates, so that port budgets follow the mean arrival of the tree
 estimate_parasitics -placement
 read_tree_constraints
