@@ -135,6 +135,11 @@ foreach sram $srams {
 detailed_placement
 global_connect
 
+# Restitch the clk chains by tree leaf, if the build asks for it
+if {[flow_setting FLOW_SCAN_RESTITCH]} {
+    source flow/top/scan_restitch.tcl
+}
+
 # Read the constraints again, on wire estimates, so that port budgets follow the mean arrival of the tree
 estimate_parasitics -placement
 read_tree_constraints
@@ -144,7 +149,7 @@ report_corners "tree, before repair"
 # Repair slew and load, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 
