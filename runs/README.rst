@@ -189,3 +189,33 @@ derates and the 25 ps setup uncertainty in.
      - n/a
      - 7,911 and 8 SRAMs, 8 tiles
      - 57,140
+   * - `r13 <r13-release-1.0.1.rst>`_
+     - rsu_tile
+     - release 1.0.1, whole sign-off run with --release (SIGNOFF PASS); layout as r12
+     - +33.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 2,814
+     - 20,104
+   * - `r13 <r13-release-1.0.1.rst>`_
+     - colugo_rsu
+     - release 1.0.1, whole sign-off run with --release (SIGNOFF PASS); layout as r12
+     - +8.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,470 and 8 SRAMs, 8 tiles
+     - 62,288
+   * - `r14 <r14-closure-settings.rst>`_
+     - colugo_rsu
+     - both closure settings on, to the final stage (not adopted; flat setup -1.4 ps)
+     - +2.3 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - n/a
+     - n/a
+     - 8,234 and 8 SRAMs, 8 tiles
+     - 60,280
