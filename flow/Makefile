@@ -5,7 +5,7 @@
 
 STAMP = scripts/stamp.sh
 SYNTH_COMMON = flow/platform.mk tools/tools.mk
-FLOW_COMMON = flow/common.tcl $(SYNTH_COMMON) tools/check_log.sh
+FLOW_COMMON = flow/common.tcl flow/stripes.tcl $(SYNTH_COMMON) tools/check_log.sh
 
 # Elapsed time of a recipe, appended to the level's times.txt
 timed = start=$$(date +%s); $(1); status=$$?; \

@@ -54,14 +54,19 @@ $(HANDOFF_VIEWS)/rsu_tile.lef: $(TILE_BUILD)/11_final.odb flow/abstract.tcl
 	@echo "== rsu_tile: LEF abstract"
 	@$(TILE_BACKEND_ENV) $(call layout_stage,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 
-# Delivered abstract: the flow's with its pins cut out of the obstructions. The top reads the flow's own,
-# which must stay as it is, or every top stage would run again. M6 stays blocked but for the supply pins,
-# because the tile also routes signals on M6 between its straps and was extracted and timed with nothing
-# beside or above them, as the top, which blocks M6 over the tile, uses it.
+# Delivered abstract: the flow's with the stripes of M6 opened and its pins cut out of the obstructions. The
+# top's back end reads it, so that its router and the delivered view agree.
 HANDOFF_ACCESS = $(HANDOFF)/access
-$(HANDOFF_ACCESS)/rsu_tile.lef: $(HANDOFF_VIEWS)/rsu_tile.lef flow/abstract_access.py
-	@echo "== rsu_tile: abstract with open pins"
+$(HANDOFF_ACCESS)/rsu_tile.stripes.lef: $(HANDOFF_VIEWS)/rsu_tile.lef $(HANDOFF)/final.def flow/abstract_stripes.py
+	@echo "== rsu_tile: abstract with open stripes"
 	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/abstract_stripes.py --abstract $< --def $(HANDOFF)/final.def $(STRIPE_OPTIONS) --out $@.part \
+	    > $(HANDOFF_ACCESS)/stripes.log 2>&1 || { cat $(HANDOFF_ACCESS)/stripes.log; exit 1; }
+	@mv $@.part $@
+	@cat $(HANDOFF_ACCESS)/stripes.log
+
+$(HANDOFF_ACCESS)/rsu_tile.lef: $(HANDOFF_ACCESS)/rsu_tile.stripes.lef flow/abstract_access.py
+	@echo "== rsu_tile: abstract with open pins"
 	@$(PYTHON_EXE) flow/abstract_access.py --tech $(TECH_LEF) --abstract $< --out $@.part \
 	    > $(HANDOFF_ACCESS)/access.log 2>&1 || { tail $(HANDOFF_ACCESS)/access.log; exit 1; }
 	@mv $@.part $@

@@ -24,14 +24,20 @@ set max_channel 12.0
 set macro_step_x 0.432
 set macro_step_y 2.16
 
+# Rows of tiles and the south band come in steps of 10.8 um, a multiple of the rows' 2.16 and of the M6
+# strap pitch, so that the top's M6 straps fall on the tiles' strap pairs in both rows and the stripes
+# between them run on across the whole row
+set row_step 10.8
+
 # Orientation by master: every tile as drawn, every bank mirrored so that rd_out faces the tile's input
 # stage (north) and wd_in its result stage (south)
 set macro_orientation {rsu_tile R0 fakeram_256x128 MX}
 set macro_halo 0.54
 
-# Layers closed to the top's wires over each macro: tiles are crossed on M7 only, SRAMs on M5 to M7
+# Layers closed to the top's wires over each macro: tiles are crossed on M7 and in the stripes of their
+# abstract's M6, SRAMs on M5 to M7
 set macro_blocked_layers {
-    rsu_tile        {M1 M2 M3 M4 M5 M6}
+    rsu_tile        {M1 M2 M3 M4 M5}
     fakeram_256x128 {M1 M2 M3 M4}
 }
 
@@ -125,7 +131,9 @@ set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
-set m6_offset 0.513
+# The tile's VSS strap lies 1.593 um above its edge (its core margin of 1.08 and its strap offset of 0.513),
+# and the tiles stand on multiples of 5.4 um above the core's edge
+set m6_offset 1.593
 set m7_width 0.544
 set m7_spacing 2.16
 set m7_pitch 10.8

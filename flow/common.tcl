@@ -91,3 +91,6 @@ proc core_area {} {
     set units [expr {double([[ord::get_db_block] getDefUnits])}]
     expr {[$core dx] * [$core dy] / $units / $units}
 }
+
+# Stripes left to the top's wires
+source flow/stripes.tcl

@@ -16,6 +16,28 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $physical_cells $views/$level.v
 
+# Fill every stripe track with grounded wire for extraction only, so that the tile's wires beside a stripe
+# carry the capacitance of the top's wires in it
+set block [ord::get_db_block]
+if {[info exists stripe_layer]} {
+    set layer [[ord::get_db_tech] findLayer $stripe_layer]
+    set grid [[$block findTrackGrid $layer] getGridY]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    set filled 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer} continue
+        foreach y $grid {
+            if {$y <= [$box yMin] || $y >= [$box yMax]} continue
+            odb::dbSBox_create $swire $layer [$box xMin] [expr {$y - $half_width}] [$box xMax] [expr {$y + $half_width}] STRIPE
+            incr filled
+        }
+    }
+    puts "final: $filled stripe tracks filled with grounded $stripe_layer for extraction"
+}
+
 # Extract once. The kit has one set of rules, so the three corners get the same parasitics.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {SS TT FF} {

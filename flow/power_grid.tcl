@@ -37,4 +37,15 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 puts "power grid: every supply pin is connected"
+
+# Close the stripes between the strap pairs to the tile's router
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set stripe_layer_object [[ord::get_db_tech] findLayer $stripe_layer]
+set spans [stripe_spans $stripe_layer $stripe_tracks]
+foreach span $spans {
+    lassign $span low high
+    odb::dbObstruction_create $block $stripe_layer_object [$die xMin] $low [$die xMax] $high
+}
+puts [format "power grid: %d stripes of %d %s tracks closed to the tile's wires" [llength $spans] $stripe_tracks $stripe_layer]
 save_stage 3_power_grid

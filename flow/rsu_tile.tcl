@@ -58,6 +58,13 @@ set m6_pitch 5.4
 set m6_offset 0.513
 set supply_pin_layer M6
 
+# Stripes of M6 left to the top's east-west wires: 40 tracks centred between every two strap pairs, closed
+# to the tile's router. The abstract opens the inner 38 of them, so that an empty track separates the top's
+# wires from the tile's.
+set stripe_layer M6
+set stripe_tracks 40
+set stripe_open_tracks 38
+
 # Placement: the cells start at 58% and timing repair adds some 2%, so 0.70 leaves the placer room to spread
 set place_density 0.70
 

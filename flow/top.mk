@@ -3,20 +3,32 @@
 # The top is placed against views of the placed tile, whose clocks are ideal like its own. They live in
 # the top's build folder, apart from the routed tile's hand-off views.
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
-TILE_LEF = $(TOP_TILE_VIEWS)/rsu_tile.lef
+TILE_BLOCKED_LEF = $(TOP_TILE_VIEWS)/rsu_tile.lef
+TILE_LEF = $(TOP_TILE_VIEWS)/rsu_tile.open.lef
 TILE_LIB = $(TOP_TILE_VIEWS)/rsu_tile.SS.lib
+
+# Stripes of the tile's M6 that its abstract opens to the top: the 21 routing blockages of the tile's
+# floorplan, less one track (0.064 um) at each edge (stripe_tracks and stripe_open_tracks in flow/rsu_tile.tcl)
+STRIPE_OPTIONS = --layer M6 --inset 0.064 --expect 21
 
 # Tile views from the placed tile
 $(TOP_TILE_VIEWS)/views.key: $(TILE_BUILD)/6_detail_place.odb FORCE
 	@$(STAMP) $@ $(TILE_BUILD)/6_detail_place.odb flow/top/tile_views.tcl flow/rsu_tile.tcl $(FLOW_COMMON) $(SDC_FUNC_rsu_tile)
 
-$(TILE_LEF): $(TOP_TILE_VIEWS)/views.key
+$(TILE_BLOCKED_LEF): $(TOP_TILE_VIEWS)/views.key
 	@echo "== rsu_tile: views for the top"
 	@mkdir -p $(TOP_TILE_VIEWS)
 	@$(call timed,$(TILE_ENV) FLOW_VIEWS=$(TOP_TILE_VIEWS) $(call layout_stage,flow/top/tile_views.tcl,$(TOP_TILE_VIEWS)/views.log),tile_views,$(TOP_BUILD))
 
-$(TILE_LIB) $(TOP_TILE_VIEWS)/rsu_tile.v $(TOP_TILE_VIEWS)/rsu_tile_placed.spef: $(TILE_LEF)
+$(TILE_LIB) $(TOP_TILE_VIEWS)/rsu_tile.v $(TOP_TILE_VIEWS)/rsu_tile_placed.spef: $(TILE_BLOCKED_LEF)
 	@test -f $@ || { echo "views: $@ is missing"; exit 1; }
+
+# Open the stripes in the placed tile's abstract
+$(TILE_LEF): $(TILE_BLOCKED_LEF) $(TILE_BUILD)/6_detail_place.odb flow/abstract_stripes.py
+	@$(PYTHON_EXE) flow/abstract_stripes.py --abstract $(TILE_BLOCKED_LEF) --def $(TILE_BUILD)/6_detail_place.def \
+	    $(STRIPE_OPTIONS) --out $@.part > $(TOP_TILE_VIEWS)/stripes.log 2>&1 || { cat $(TOP_TILE_VIEWS)/stripes.log; exit 1; }
+	@mv $@.part $@
+	@cat $(TOP_TILE_VIEWS)/stripes.log
 
 # Typical and fast timing models of the placed tile, each in a session of its own
 TOP_TILE_CORNER_LIBS = $(TOP_TILE_VIEWS)/rsu_tile.TT.lib $(TOP_TILE_VIEWS)/rsu_tile.FF.lib
@@ -90,3 +102,22 @@ power-sources-top: $(TOP_BUILD)/3_power_grid.odb
 	   echo "# (copied from its power_sources.toml by 'make power-sources-top'); do not edit"; echo; \
 	   echo "[power]"; cat $(TOP_BUILD)/power_sources.toml; } > signoff/colugo_rsu.power.toml
 	@echo "power sources: signoff/colugo_rsu.power.toml"
+
+# The top's M6 straps must fall on every tile's strap pairs, so that the stripes between them line up
+.PHONY: stripe-check-top stripe-check-top-bad
+STRIPE_CHECK = $(VIEWER) scripts/check_stripes.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|license'
+stripe-check-top: $(TOP_BUILD)/3_power_grid.odb
+	@CHECK_DEF=$(TOP_BUILD)/3_power_grid.def CHECK_MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" $(STRIPE_CHECK); \
+	    exit $${PIPESTATUS[0]}
+
+# The same check must fail on a copy with one tile moved up by one cell row pair (2.16 um)
+stripe-check-top-bad: $(TOP_BUILD)/3_power_grid.odb
+	@awk '$$2 == "u_tile1" && $$3 == "rsu_tile" { $$8 = $$8 + 2160 } { print }' \
+	    $(TOP_BUILD)/3_power_grid.def > $(TOP_BUILD)/stripes_doctored.def
+	@grep -m1 'u_tile1 rsu_tile' $(TOP_BUILD)/stripes_doctored.def
+	@if CHECK_DEF=$(TOP_BUILD)/stripes_doctored.def CHECK_MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" \
+	    $(VIEWER) scripts/check_stripes.tcl > $(TOP_BUILD)/stripes_doctored.log 2>&1; then \
+	    echo "stripe-check-top-bad: the check passed a doctored floorplan"; exit 1; \
+	else \
+	    grep '^FAIL' $(TOP_BUILD)/stripes_doctored.log; echo "stripe-check-top-bad: the check fails as it must"; \
+	fi

@@ -7,7 +7,8 @@ SDC_SHIFT_colugo_rsu = constraints/colugo_rsu.shift.sdc
 # would pull the tile's back end into this build folder, which then writes the hand-off again.
 TOP_ROUTED_TILE_VIEWS ?= build/rsu_tile/views
 TOP_ROUTED_TILE_GDS ?= build/rsu_tile/final.gds
-TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.lef
+TOP_ROUTED_TILE_ACCESS ?= build/rsu_tile/access
+TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_ACCESS)/rsu_tile.lef
 TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
 
 # Closure settings, off in the released flow: hold repair with the kit's delay cells, and the clk chains

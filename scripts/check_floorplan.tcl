@@ -3,6 +3,7 @@
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 source flow/$level.tcl
+source flow/stripes.tcl
 
 set failures 0
 proc fail {text} {
@@ -202,6 +203,31 @@ foreach net {VDD VSS} {
         fail "supplies: $net has pins on [dict keys $layers], the grid puts them on $supply_pin_layer"
     } else {
         pass "supplies: $net has [dict get $layers $supply_pin_layer] pins on $supply_pin_layer"
+    }
+}
+
+# Stripes of the strap layer left to the top: one routing blockage of the given width between every two
+# strap pairs, across the whole block
+if {[info exists stripe_layer]} {
+    set layer [[ord::get_db_tech] findLayer $stripe_layer]
+    set grid [[$block findTrackGrid $layer] getGridY]
+    set width [expr {$stripe_tracks * ([lindex $grid 1] - [lindex $grid 0])}]
+    set expected [llength [stripe_spans $stripe_layer $stripe_tracks]]
+    set found 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer} continue
+        if {[$box getDY] != $width || [$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
+            fail [format "stripes: a %s blockage of %.3f x %.3f um is not a stripe across the block" $stripe_layer \
+                [um [$box getDX]] [um [$box getDY]]]
+            continue
+        }
+        incr found
+    }
+    if {$found != $expected || $expected == 0} {
+        fail "stripes: $found $stripe_layer stripes, the straps leave room for $expected"
+    } else {
+        pass "stripes: $found $stripe_layer stripes of $stripe_tracks tracks between the strap pairs"
     }
 }
 

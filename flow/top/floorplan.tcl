@@ -68,19 +68,19 @@ set column_pitch [expr {floor(($column_width + $max_channel) / $macro_step_x) * 
 set column_channel [expr {$column_pitch - $column_width}]
 set columns_width [expr {$tile_columns * $column_pitch - $column_channel}]
 
-# Lay out the rows: the north row must land on the same step as the south row
-set row_pitch [expr {floor(($tile_height + $max_channel) / $macro_step_y) * $macro_step_y}]
+# Lay out the rows on the row step
+set row_pitch [expr {floor(($tile_height + $max_channel) / $row_step) * $row_step}]
 set row_channel [expr {$row_pitch - $tile_height}]
 set rows_height [expr {$row_pitch + $tile_height}]
 if {$row_channel < 0 || $column_channel < 0} {
     error "floorplan: no room for the channels"
 }
 
-# Split what is left evenly between the bands, the west and south ones on the macro steps
+# Split what is left evenly between the bands, the west one on the macro step and the south one on the row step
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set west_band [snap [expr {($core_width - $columns_width) / 2}] $macro_step_x]
-set south_band [expr {round(($core_height - $rows_height) / 2 / $macro_step_y) * $macro_step_y}]
+set south_band [expr {round(($core_height - $rows_height) / 2 / $row_step) * $row_step}]
 set north_band [expr {$core_height - $rows_height - $south_band}]
 set east_band [expr {$core_width - $columns_width - $west_band}]
 foreach {band size} [list west $west_band east $east_band south $south_band north $north_band] {
