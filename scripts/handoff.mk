@@ -105,19 +105,21 @@ DELIVERY_PERIODS = $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_
 $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach corner,$(DELIVERY_CORNERS),\
     $(eval $(call delivery_period,$(level),$(mode),$(corner))))))
 
-# Check that each delivered abstract leaves every pin shape free of obstructions on its layer and carries
-# the pins as the flow wrote them: $(call delivery_lef,LEVEL,FLOW_LEF)
+# Check that each delivered abstract keeps every pin shape clear of the obstructions on its layer by the
+# kit's spacing, opens nothing farther from a pin, and carries the pins as the flow wrote them:
+# $(call delivery_lef,LEVEL,FLOW_LEF,OPTIONS)
 define delivery_lef
 $(DELIVERY_SCRATCH)/lef/$(1).log: $(DELIVERY)/$(1)/$(1).lef $(2) scripts/handoff_check_lef.py
 	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY)/$(1)/$(1).lef --macro $(1) --pins-of $(2) > $$@.part \
-	    || { cat $$@.part; echo "handoff: $(1) abstract has pins that the router cannot reach"; exit 1; }
+	@$(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY)/$(1)/$(1).lef --tech $(TECH_LEF) --macro $(1) --pins-of $(2) $(3) \
+	    > $$@.part || { cat $$@.part; echo "handoff: $(1) abstract has pins that the router cannot reach"; exit 1; }
 	@mv $$@.part $$@
+	@grep -E '^check_lef: .*: $(1) M[0-9]+: ' $$@ | sed 's/^check_lef: [^:]*: /    /'
 	@tail -1 $$@
 endef
 
 $(eval $(call delivery_lef,rsu_tile,$(HANDOFF_VIEWS)/rsu_tile.lef))
-$(eval $(call delivery_lef,colugo_rsu,$(TOP_VIEWS)/colugo_rsu.lef))
+$(eval $(call delivery_lef,colugo_rsu,$(TOP_VIEWS)/colugo_rsu.lef,--shape-layers "M8 M9"))
 DELIVERY_LEF_CHECKS = $(foreach level,$(DELIVERY_LEVELS),$(DELIVERY_SCRATCH)/lef/$(level).log)
 
 # Rewrite the manifest when the commit or an explicit RUN changes, and not for a new date
@@ -149,8 +151,9 @@ handoff-check:
 # Each check must fail on a bad input: the source constraints, which source a helper, the tile's
 # constraints with the slow library named, read at TT, a timing model against a clock shorter than its
 # minimum period, the tile's shift constraints with scan_en held at the port, the flow's tile abstract,
-# whose obstructions cover its pins, the delivered one with a pin drawn as a polygon, and a delivered view
-# changed after its manifest
+# whose obstructions cover its pins, the delivered one with a pin drawn as a polygon, with wide obstruction
+# 0.024 um from the inner end of its first M4 pin and with M1 left open, and a delivered view changed after
+# its manifest
 DELIVERY_BAD = $(DELIVERY_SCRATCH)/bad
 handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TILE_DELIVERY)/rsu_tile.lef \
         $(HANDOFF_VIEWS)/rsu_tile.lef $(TILE_DELIVERY)/rsu_tile.func.SS.lib $(TILE_DELIVERY)/rsu_tile.shift.sdc
@@ -176,18 +179,34 @@ handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TI
 	if sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -qivE '^(handoff: read|$$)'; then \
 	    sed -n '/^handoff: reading/,/^handoff: read /p' $(DELIVERY_BAD)/read.log | grep -ivE '^(handoff: read|$$)' | head -1; \
 	else echo "handoff-bad: the tile's constraints as written read cleanly at TT"; exit 1; fi
-	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(HANDOFF_VIEWS)/rsu_tile.lef --macro rsu_tile \
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(HANDOFF_VIEWS)/rsu_tile.lef --tech $(TECH_LEF) --macro rsu_tile \
 	    > $(DELIVERY_BAD)/lef.log; then echo "handoff-bad: the flow's tile abstract passed the pin check"; exit 1; fi
-	@grep -q 'lie under an obstruction' $(DELIVERY_BAD)/lef.log \
+	@grep -q 'lie under an obstruction of their layer' $(DELIVERY_BAD)/lef.log \
 	    || { cat $(DELIVERY_BAD)/lef.log; echo "handoff-bad: the pin check failed the flow's abstract for another reason"; exit 1; }
-	@head -2 $(DELIVERY_BAD)/lef.log | tail -1; tail -1 $(DELIVERY_BAD)/lef.log
+	@head -2 $(DELIVERY_BAD)/lef.log | tail -1; grep 'lie under an obstruction of their layer' $(DELIVERY_BAD)/lef.log
 	@sed -E '0,/^ +RECT /s/^( +)RECT +([^ ]+) ([^ ]+) ([^ ]+) ([^ ]+) ;/\1POLYGON \2 \3 \4 \3 \4 \5 \2 \5 ;/' \
 	    $(TILE_DELIVERY)/rsu_tile.lef > $(DELIVERY_BAD)/polygon.lef
-	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/polygon.lef --macro rsu_tile \
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/polygon.lef --tech $(TECH_LEF) --macro rsu_tile \
 	    > $(DELIVERY_BAD)/polygon.log; then echo "handoff-bad: a pin drawn as a polygon passed the pin check"; exit 1; fi
 	@grep -q 'unexpected POLYGON' $(DELIVERY_BAD)/polygon.log \
 	    || { cat $(DELIVERY_BAD)/polygon.log; echo "handoff-bad: the pin check failed the polygon for another reason"; exit 1; }
 	@tail -1 $(DELIVERY_BAD)/polygon.log
+	@awk '/^ +PORT/ { port = 1 } /^ +END$$/ { port = 0 } /^ +LAYER M4 ;/ && port { layer = 1 } \
+	    layer && /^ +RECT / && !done { if ($$2 == 0) { x1 = $$4 + 0.024; x2 = $$4 + 0.124 } else { x1 = $$2 - 0.124; x2 = $$2 - 0.024 } \
+	        rect = sprintf("     RECT  %.3f %.3f %.3f %.3f ;", x1, $$3 - 0.05, x2, $$5 + 0.05); done = 1 } \
+	    { print } /^  OBS/ { print "    LAYER M4 ;"; print rect }' $(TILE_DELIVERY)/rsu_tile.lef > $(DELIVERY_BAD)/spacing.lef
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/spacing.lef --tech $(TECH_LEF) --macro rsu_tile \
+	    > $(DELIVERY_BAD)/spacing.log; then echo "handoff-bad: wide obstruction at 0.024 um from a pin passed the pin check"; exit 1; fi
+	@grep -q 'spacing table at end' $(DELIVERY_BAD)/spacing.log \
+	    || { cat $(DELIVERY_BAD)/spacing.log; echo "handoff-bad: the pin check failed the close obstruction for another reason"; exit 1; }
+	@head -2 $(DELIVERY_BAD)/spacing.log | tail -1; tail -1 $(DELIVERY_BAD)/spacing.log
+	@sed '/^    LAYER M1 ;/,+1d' $(TILE_DELIVERY)/rsu_tile.lef > $(DELIVERY_BAD)/open.lef
+	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/open.lef --tech $(TECH_LEF) --macro rsu_tile \
+	    --pins-of $(HANDOFF_VIEWS)/rsu_tile.lef > $(DELIVERY_BAD)/open.log; then \
+	    echo "handoff-bad: an abstract with M1 open passed the pin check"; exit 1; fi
+	@grep -q 'opened away from the pins on M1$$' $(DELIVERY_BAD)/open.log \
+	    || { cat $(DELIVERY_BAD)/open.log; echo "handoff-bad: the pin check failed the open M1 for another reason"; exit 1; }
+	@grep ' M1: ' $(DELIVERY_BAD)/open.log; tail -1 $(DELIVERY_BAD)/open.log
 	@cp $(TILE_DELIVERY)/rsu_tile.lef $(DELIVERY_BAD)/views/
 	@$(PYTHON_EXE) scripts/manifest.py write --root $(DELIVERY_BAD)/views --commit bad --run bad \
 	    --out $(DELIVERY_BAD)/views/MANIFEST.tsv rsu_tile.lef > /dev/null
