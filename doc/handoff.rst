@@ -35,7 +35,8 @@ the folder name).
    * - ``LEVEL.lef``
      - Abstract with the pins and supply straps. The routing layers that
        the level uses are blocked over its whole area except at each pin,
-       which is left open with the layer's minimum spacing around it. On
+       which is left open by the spacing that the kit's rules ask between
+       the pin and the obstruction beside it. On
        the top, M8 and M9 are blocked only where the top has metal that is
        not a pin, so the M9 supply pins are open.
    * - ``LEVEL.MODE.CORNER.lib``

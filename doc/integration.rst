@@ -385,9 +385,10 @@ Known limits
   passes over the unit's own M7 wiring, which the unit's extraction and
   timing views do not see. Leave a margin on those nets or keep your
   routing off the unit.
-* Each pin is opened with the layer's minimum spacing, 0.024 um on M4 and
-  M5. The kit's rules ask 0.072 um beside wide metal, which the remaining
-  obstruction stands for, so a strict router may report a spacing error on
-  a wire that lands on some pins (513 of the 2,180 M5 pins and 24 of the
-  63 M4 pins have obstruction within 0.072 um of a long side). No chip
-  router was tried on the abstract.
+* Each pin is opened by the spacing that the kit's rules ask between the
+  pin and the obstruction beside it. That is 0.072 um at the pin's inner
+  end and beside wide obstruction, and 0.025 um beside the narrow strip
+  left between two pins 0.096 um apart. The unit's own metal that lies
+  within this clearance is not blocked, for example just beyond a pin's
+  inner end, or along the edges of a wire on the track between two close
+  pins. No chip router was tried on the abstract.
