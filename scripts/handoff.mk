@@ -106,7 +106,7 @@ $(foreach level,$(DELIVERY_LEVELS),$(foreach mode,$(DELIVERY_MODES),$(foreach co
     $(eval $(call delivery_period,$(level),$(mode),$(corner))))))
 
 # Check that each delivered abstract keeps every pin shape clear of the obstructions on its layer by the
-# kit's spacing, opens nothing farther from a pin, and carries the pins as the flow wrote them:
+# kit's spacing, opens nothing farther from a pin (the tile's stripes aside), and carries the pins as the flow wrote them:
 # $(call delivery_lef,LEVEL,FLOW_LEF,OPTIONS)
 define delivery_lef
 $(DELIVERY_SCRATCH)/lef/$(1).log: $(DELIVERY)/$(1)/$(1).lef $(2) scripts/handoff_check_lef.py
@@ -118,7 +118,7 @@ $(DELIVERY_SCRATCH)/lef/$(1).log: $(DELIVERY)/$(1)/$(1).lef $(2) scripts/handoff
 	@tail -1 $$@
 endef
 
-$(eval $(call delivery_lef,rsu_tile,$(HANDOFF_VIEWS)/rsu_tile.lef))
+$(eval $(call delivery_lef,rsu_tile,$(HANDOFF_ACCESS)/rsu_tile.stripes.lef))
 $(eval $(call delivery_lef,colugo_rsu,$(TOP_VIEWS)/colugo_rsu.lef,--shape-layers "M8 M9"))
 DELIVERY_LEF_CHECKS = $(foreach level,$(DELIVERY_LEVELS),$(DELIVERY_SCRATCH)/lef/$(level).log)
 
@@ -202,7 +202,7 @@ handoff-bad: $(HANDOFF_VIEWS)/rsu_tile.func.sdc $(TILE_DELIVERY)/rsu_tile.v $(TI
 	@head -2 $(DELIVERY_BAD)/spacing.log | tail -1; tail -1 $(DELIVERY_BAD)/spacing.log
 	@sed '/^    LAYER M1 ;/,+1d' $(TILE_DELIVERY)/rsu_tile.lef > $(DELIVERY_BAD)/open.lef
 	@if $(PYTHON_EXE) scripts/handoff_check_lef.py $(DELIVERY_BAD)/open.lef --tech $(TECH_LEF) --macro rsu_tile \
-	    --pins-of $(HANDOFF_VIEWS)/rsu_tile.lef > $(DELIVERY_BAD)/open.log; then \
+	    --pins-of $(HANDOFF_ACCESS)/rsu_tile.stripes.lef > $(DELIVERY_BAD)/open.log; then \
 	    echo "handoff-bad: an abstract with M1 open passed the pin check"; exit 1; fi
 	@grep -q 'opened away from the pins on M1$$' $(DELIVERY_BAD)/open.log \
 	    || { cat $(DELIVERY_BAD)/open.log; echo "handoff-bad: the pin check failed the open M1 for another reason"; exit 1; }
