@@ -57,6 +57,7 @@ module colugo_rsu
 
   // Scratchpad read
   logic       read_valid;
+  logic       read_valid_next;
   logic       read_slot;
   logic [7:0] read_entry;
 
@@ -86,6 +87,7 @@ module colugo_rsu
   logic [1:0]              total_write_valid;
   logic [9:0]              total_write_lane;
   logic [63:0]             total_write_value;
+  logic                    spill_last_next;
   logic                    out_valid;
   logic                    out_last;
   logic                    out_slot;
@@ -187,6 +189,7 @@ module colugo_rsu
     .result_load      (out_valid && out_last && !out_spill),
     .spill_write      (out_valid && out_last && out_spill),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .beat_valid       (beat_valid),
@@ -237,6 +240,7 @@ module colugo_rsu
     .total_write_valid (total_write_valid),
     .total_write_lane  (total_write_lane),
     .total_write_value (total_write_value),
+    .spill_last_next   (spill_last_next),
     .out_valid         (out_valid),
     .out_last          (out_last),
     .out_slot          (out_slot),
@@ -592,6 +596,7 @@ module colugo_rsu
     .stall            (stall_column[0]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -600,6 +605,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[0]),
     .fill_data        (fill_data[0]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -616,6 +622,7 @@ module colugo_rsu
     .stall            (stall_column[0]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -624,6 +631,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[1]),
     .fill_data        (fill_data[1]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -640,6 +648,7 @@ module colugo_rsu
     .stall            (stall_column[1]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -648,6 +657,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[2]),
     .fill_data        (fill_data[2]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -664,6 +674,7 @@ module colugo_rsu
     .stall            (stall_column[1]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -672,6 +683,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[3]),
     .fill_data        (fill_data[3]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -688,6 +700,7 @@ module colugo_rsu
     .stall            (stall_column[2]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -696,6 +709,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[4]),
     .fill_data        (fill_data[4]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -712,6 +726,7 @@ module colugo_rsu
     .stall            (stall_column[2]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -720,6 +735,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[5]),
     .fill_data        (fill_data[5]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -736,6 +752,7 @@ module colugo_rsu
     .stall            (stall_column[3]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -744,6 +761,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[6]),
     .fill_data        (fill_data[6]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),
@@ -760,6 +778,7 @@ module colugo_rsu
     .stall            (stall_column[3]),
     .scan_en          (scan_en),
     .read_valid       (read_valid),
+    .read_valid_next  (read_valid_next),
     .read_slot        (read_slot),
     .read_entry       (read_entry),
     .issue_valid      (beat_valid),
@@ -768,6 +787,7 @@ module colugo_rsu
     .issue_fill       (beat_fill),
     .issue_from_read  (bank_from_read[7]),
     .fill_data        (fill_data[7]),
+    .spill_last_next  (spill_last_next),
     .out_valid        (out_valid),
     .out_last         (out_last),
     .out_spill        (out_spill),

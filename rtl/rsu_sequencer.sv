@@ -29,6 +29,7 @@ module rsu_sequencer
   output logic [9:0]              total_write_lane,
   output logic [63:0]             total_write_value,
 
+  output logic                    spill_last_next,
   output logic                    out_valid,
   output logic                    out_last,
   output logic                    out_slot,
@@ -341,6 +342,9 @@ module rsu_sequencer
   assign total_write_valid = {write_slow_valid_q, write_fast_valid_q};
   assign total_write_lane = {write_slow_lane_q, write_fast_lane_q};
   assign total_write_value = {write_slow_value_q, write_fast_value_q};
+
+  // Flag a spill's last beat that enters the output stage at the next working edge
+  assign spill_last_next = stage_valid[OUTPUT_STAGE-1] && g_stage[OUTPUT_STAGE-1].last_q && g_stage[OUTPUT_STAGE-1].spill_q;
 
   assign out_valid = stage_valid[OUTPUT_STAGE];
   assign out_last = g_stage[OUTPUT_STAGE].last_q;

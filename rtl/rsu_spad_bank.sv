@@ -8,6 +8,7 @@ module rsu_spad_bank (
   input  logic        scan_en,
 
   input  logic        read_valid,
+  input  logic        read_valid_next,
   input  logic        read_slot,
   input  logic [7:0]  read_entry,
 
@@ -18,6 +19,7 @@ module rsu_spad_bank (
   input  logic        issue_from_read,
   output logic [63:0] fill_data,
 
+  input  logic        spill_last_next,
   input  logic        out_valid,
   input  logic        out_last,
   input  logic        out_spill,
@@ -43,6 +45,11 @@ module rsu_spad_bank (
   logic [127:0] sram_read_data;
   logic [127:0] write_word;
   logic [127:0] read_word;
+
+  // SRAM clock
+  logic         sram_clock_on_q;
+  logic         sram_gate_enable;
+  logic         sram_clk;
 
   // Write holding
   logic         held_valid_q;
@@ -74,12 +81,29 @@ module rsu_spad_bank (
   assign sram_address = read_now ? read_entry : (held_valid_q ? held_entry_q : out_entry);
   assign sram_write_data = held_select_q ? held_word_q : write_word;
 
+  // Register the SRAM clock enable from the next state of every access term,
+  // because the read and spill terms come from the far bands. A spill's last
+  // beat counts whether or not it stalls, to keep the stall path off the gate.
+  always_ff @(posedge clk) begin
+    sram_clock_on_q <= reset || read_valid_next || spill_last_next || (out_valid && out_last && out_spill) ||
+                       write_meets_read;
+  end
+
+  assign sram_gate_enable = sram_clock_on_q || held_valid_q;
+
+  rsu_sram_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   fakeram_256x128 u_sram (
     .rd_out  (sram_read_data),
     .addr_in (sram_address),
     .we_in   (sram_write),
     .wd_in   (sram_write_data),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (sram_enable)
   );
 

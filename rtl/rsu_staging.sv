@@ -25,6 +25,7 @@ module rsu_staging
   input  logic                     spill_write,
 
   output logic                     read_valid,
+  output logic                     read_valid_next,
   output logic                     read_slot,
   output logic [7:0]               read_entry,
 
@@ -449,6 +450,8 @@ module rsu_staging
       read_valid_q <= accept && desc_fill;
     end
   end
+
+  assign read_valid_next = !reset && accept && desc_fill;
 
   always_ff @(posedge clk) begin
     if (accept) begin

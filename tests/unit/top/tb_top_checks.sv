@@ -32,7 +32,8 @@ module tb_top_checks;
     .match       (list_match)
   );
 
-  // Bank driven with a read or a second write while a write is held
+  // Bank driven with a read or a second write while a write is held. Its SRAM
+  // clock stays on, because these cases check only the access rules.
   logic        bank_read = 1'b0;
   logic        bank_out_valid = 1'b0;
   logic [63:0] bank_fill;
@@ -45,6 +46,7 @@ module tb_top_checks;
     .stall           (1'b0),
     .scan_en         (1'b0),
     .read_valid      (bank_read),
+    .read_valid_next (1'b1),
     .read_slot       (1'b0),
     .read_entry      (8'd3),
     .issue_valid     (1'b0),
@@ -53,6 +55,7 @@ module tb_top_checks;
     .issue_fill      (1'b0),
     .issue_from_read (1'b0),
     .fill_data       (bank_fill),
+    .spill_last_next (1'b1),
     .out_valid       (bank_out_valid),
     .out_last        (1'b1),
     .out_spill       (1'b1),
