@@ -21,6 +21,7 @@
     "rtl/rsu_sequencer.sv",
     "rtl/rsu_spad_bank.sv",
     "rtl/rsu_spill_list.sv",
+    "rtl/rsu_sram_clock_gate.sv",
     "rtl/rsu_staging.sv",
     "rtl/rsu_sync.sv",
     "rtl/rsu_tile.sv",
