@@ -184,15 +184,37 @@ set tile_pin_window 10.0
 set tile_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Each SRAM clock pin hangs on its own buffer beside the pin, fed from the ungated clk tree about 40 ps ahead
-# of the registers, because the SRAM inputs need 50 ps of hold and wd_in comes straight from tile registers.
-# The sequencer's paths into the SRAM pay for the lead in setup. The SRAM clock pin takes 25 fF, on which a
-# BUFx4 left 54 ps of slew at the typical corner.
-set sram_tap_buffer BUFx8_ASAP7_75t_L
+# Each SRAM clock pin is driven by its bank's clock gate, which hangs beside the pin on the ungated clk tree
+# so that the pin sees the clock about 40 ps ahead of the registers, because the SRAM inputs need 50 ps of
+# hold and wd_in comes straight from tile registers. The sequencer's paths into the SRAM pay for the lead in
+# setup. The SRAM clock pin takes 25 fF, which an ICGx5 drives in about 52 ps at the slow corner.
+set sram_gate_delay 52.0
 set sram_tap_lead 40.0
 set sram_tap_reach 80.0
 set sram_tap_tolerance 8.0
-set sram_tap_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+# The clock gates of the two operand slots, which clock every operand port register, hang about 35 ps ahead
+# of their place in the balanced tree at the slow corner (about 22 ps at the fast one). The port registers
+# may stand 44.5 ps from the mean arrival.
+set port_gate_pattern {^u_staging\.g_slot\[\d+\]\.u_gate\.u_icg$}
+set port_gate_count 2
+set port_gate_lead 35.0
+
+# Clock gate that drives an SRAM's clock pin
+proc sram_gate {sram} {
+    set net [[$sram findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+            if {![string match ICG* [[$gate getMaster] getName]]} {
+                error "[$sram getName]/clk is driven by [$gate getName], not a clock gate"
+            }
+            return $gate
+        }
+    }
+    error "[$sram getName]/clk has no driver"
+}
 
 # Repair after the tree, with the tile's margins
 set setup_margin 10

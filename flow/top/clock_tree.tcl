@@ -12,20 +12,25 @@ set block [ord::get_db_block]
 # Buffer the ports, so that every switching port meets a cell of the top's own
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Take the SRAM clock pins off clk. The tree builder would put them on the tiles' trunk, about 190 ps ahead
-# of the registers, which costs the spill path into the SRAM that much setup.
+# Take the SRAM clock gates off clk and set each beside its SRAM's clock pin. The tree builder would put them on
+# the tiles' trunk, about 190 ps ahead of the registers, which costs the spill path into the SRAM that much
+# setup.
 set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        set pin [$inst findITerm clk]
-        if {[[$pin getNet] getName] ne "clk"} {
-            error "clock tree: [$inst getName]/clk is not on clk"
-        }
-        $pin disconnect
-        lappend srams $inst
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_master} continue
+    set gate [sram_gate $sram]
+    set pin [$gate findITerm CLK]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "clock tree: [$gate getName]/CLK is not on clk"
     }
+    $pin disconnect
+    set box [[$sram findITerm clk] getBBox]
+    $gate setLocation [expr {[$box xMin] - 4 * [$block getDefUnits]}] [$box yMin]
+    $gate setPlacementStatus PLACED
+    lappend srams $sram
 }
-puts "clock tree: [llength $srams] SRAM clock pins taken off clk"
+detailed_placement
+puts "clock tree: [llength $srams] SRAM clock gates taken off clk"
 
 # Build the trees of clk and ring_clk. The tiles' models give their clock latency, so the builder balances
 # the top's registers against the tile registers behind each tile clock pin.
@@ -60,27 +65,18 @@ lassign [spread $registers] register_mean register_low register_high
 puts [format "clock tree: tile clock pins %.1f to %.1f ps (spread %.1f), %d clk registers %.1f to %.1f ps (mean %.1f)" \
     $tile_low $tile_high [expr {$tile_high - $tile_low}] [llength $registers] $register_low $register_high $register_mean]
 
-# Hang each SRAM clock pin on a buffer beside it, fed from the tree net whose arrival brings the pin closest
-# to the tap's lead ahead of the registers. Each round corrects the choice by the delay it measured through
-# the buffer, and every SRAM keeps the best net of all rounds.
+# Hang each SRAM clock gate on the tree net whose arrival brings the SRAM's clock pin closest to the tap's lead
+# ahead of the registers. Each round corrects the choice by the delay it measured through the gate, and
+# every SRAM keeps the best net of all rounds.
 set target [expr {$register_mean - $sram_tap_lead}]
 set units [$block getDefUnits]
 set candidates [ungated_nets [$block findNet clk]]
-set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
 foreach sram $srams {
-    set name [string map {. _} [$sram getName]]_clock_tap
-    set buffer [odb::dbInst_create $block $tap_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm clk] connect $net
-    set box [[$sram findITerm clk] getBBox]
-    $buffer setLocation [expr {[$box xMin] - 3 * $units}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set taps $sram [dict create buffer $buffer through 20.0 best "" best_error ""]
+    dict set taps $sram [dict create gate [sram_gate $sram] through $sram_gate_delay best "" best_error ""]
 }
 
-proc connect_tap {buffer net} {
-    set input [$buffer findITerm A]
+proc connect_tap {gate net} {
+    set input [$gate findITerm CLK]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
@@ -90,8 +86,8 @@ proc connect_tap {buffer net} {
 foreach round {1 2 3} {
     foreach sram $srams {
         set tap [dict get $taps $sram]
-        set buffer [dict get $tap buffer]
-        lassign [$buffer getLocation] x y
+        set gate [dict get $tap gate]
+        lassign [$gate getLocation] x y
         set choice ""
         foreach reach [list $sram_tap_reach [expr {2 * $sram_tap_reach}] [expr {3 * $sram_tap_reach}]] {
             foreach candidate $candidates {
@@ -110,27 +106,69 @@ foreach round {1 2 3} {
         if {$choice eq ""} {
             error "clock tree: no clk tree net within $sram_tap_reach um of [$sram getName]"
         }
-        connect_tap $buffer $choice
+        connect_tap $gate $choice
     }
     estimate_parasitics -placement
     foreach sram $srams {
-        set buffer [dict get $taps $sram buffer]
+        set gate [dict get $taps $sram gate]
         set driven [arrival [$sram getName]/clk]
         set error [expr {abs($driven - $target)}]
-        dict set taps $sram through [expr {$driven - [arrival [$buffer getName]/A]}]
+        dict set taps $sram through [expr {$driven - [arrival [$gate getName]/CLK]}]
         if {[dict get $taps $sram best] eq "" || $error < [dict get $taps $sram best_error]} {
-            dict set taps $sram best [[$buffer findITerm A] getNet]
+            dict set taps $sram best [[$gate findITerm CLK] getNet]
             dict set taps $sram best_error $error
         }
         puts [format "clock tree: round %d, %s clock %.1f ps, %.1f ps ahead of the registers, from %s" $round \
-            [$sram getName] $driven [expr {$register_mean - $driven}] [[[$buffer findITerm A] getNet] getName]]
+            [$sram getName] $driven [expr {$register_mean - $driven}] [[[$gate findITerm CLK] getNet] getName]]
     }
 }
 foreach sram $srams {
-    connect_tap [dict get $taps $sram buffer] [dict get $taps $sram best]
+    connect_tap [dict get $taps $sram gate] [dict get $taps $sram best]
 }
 foreach sram $srams {
-    set_dont_touch [get_cells [[dict get $taps $sram buffer] getName]]
+    set_dont_touch [get_cells [[dict get $taps $sram gate] getName]]
+}
+
+# Hang the operand slots' clock gates on an earlier tap, so that the operand port registers behind them take
+# their data sooner after the mean clock arrival. The minimum input delay counts from a register near the
+# mean, whose latency the timer takes early while it takes the port register's late, without pessimism
+# removal on the path that they share; at the fast corner that alone asks about 26 ps of hold buffers on
+# every operand bit.
+set port_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp $port_gate_pattern [$inst getName]]} {
+        lappend port_gates $inst
+    }
+}
+if {[llength $port_gates] != $port_gate_count} {
+    error "clock tree: [llength $port_gates] operand slot gates, the staging has $port_gate_count"
+}
+foreach gate $port_gates {
+    set input [$gate findITerm CLK]
+    set before [arrival [$gate getName]/CLK]
+    set aim [expr {$before - $port_gate_lead}]
+    lassign [$gate getLocation] x y
+    set choice ""
+    foreach candidate $candidates {
+        lassign $candidate net driver
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+        if {$distance > $sram_tap_reach} continue
+        set error [expr {abs([arrival [[$driver getInst] getName]/Y] - $aim)}]
+        if {$choice eq "" || $error < $choice_error} {
+            set choice $net
+            set choice_error $error
+        }
+    }
+    if {$choice eq ""} {
+        error "clock tree: no clk tree net within $sram_tap_reach um of [$gate getName]"
+    }
+    $input disconnect
+    $input connect $choice
+    estimate_parasitics -placement
+    puts [format "clock tree: %s clock %.1f ps, %.1f ps earlier, from %s" [$gate getName] \
+        [arrival [$gate getName]/CLK] [expr {$before - [arrival [$gate getName]/CLK]}] [$choice getName]]
+    set_dont_touch [get_cells [$gate getName]]
 }
 detailed_placement
 global_connect

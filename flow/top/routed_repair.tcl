@@ -22,7 +22,7 @@ if {![info exists ::env(FLOW_ROUTED_REPAIR)] || $::env(FLOW_ROUTED_REPAIR) eq ""
 }
 source $::env(FLOW_ROUTED_REPAIR)
 
-# Even out the tile clock pins and the SRAM taps again on the extracted wires, which move the pins by up to
+# Even out the tile clock pins and the SRAM gates' taps again on the extracted wires, which move the pins by up to
 # 25 ps against the placement's estimates that the tree was built on
 begin_routed_edits
 set tiles [instances_of $tile_master]
@@ -36,23 +36,22 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 set target [expr {[lindex [spread $registers] 0] - $sram_tap_lead}]
 foreach sram [instances_of $sram_master] {
-    set name [string map {. _} [$sram getName]]_clock_tap
-    set buffer [[ord::get_db_block] findInst $name]
+    set gate [sram_gate $sram]
     set before [arrival [$sram getName]/clk]
     if {abs($before - $target) <= $sram_tap_tolerance} continue
-    unset_dont_touch [get_cells [$buffer getName]]
-    set best [[$buffer getMaster] getName]
+    unset_dont_touch [get_cells [$gate getName]]
+    set best [[$gate getMaster] getName]
     set best_error [expr {abs($before - $target)}]
-    foreach cell $sram_tap_cells {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
+    foreach cell $sram_gate_cells {
+        $gate swapMaster [[ord::get_db] findMaster $cell]
         set error [expr {abs([arrival [$sram getName]/clk] - $target)}]
         if {$error < $best_error} {
             set best $cell
             set best_error $error
         }
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-    lappend edited $buffer
+    $gate swapMaster [[ord::get_db] findMaster $best]
+    lappend edited $gate
     puts [format "routed repair: %s clock %.1f ps from the tap's aim, now %.1f ps with a %s" [$sram getName] \
         [expr {abs($before - $target)}] $best_error $best]
 }
