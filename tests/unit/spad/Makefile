@@ -99,6 +99,7 @@ bench: $(WORKLOAD)
 
 # Every assertion must fire on its bad input: case:binary:arguments:assertion
 NEGATIVE := held_term_missing:$(CASES):+case=meet:u_bank3.u_spad_check.sram_access_clocked \
+            stall_term_missing:$(CASES):+case=stall:u_bank2.u_spad_check.sram_access_clocked \
             access_in_reset:$(CASES):+case=meet:u_bank6.u_spad_check.sram_no_access_in_reset \
             enable_stuck_on:$(WORKLOAD_BAD):+test=workload:u_spad_idle.sram_idle_quiet \
             enable_stuck_on:$(WORKLOAD_BAD):+test=workload,+force_from_ns=$(IDLE_WINDOW_FROM_NS):u_spad_idle.sram_idle_quiet

@@ -55,19 +55,24 @@ module tb_spad;
   // Bad inputs for the checks' own test, one per run
   // held_term_missing gives bank 3 an enable register of the next read, the tag stage before the output
   // stage and a stalled last beat only, which misses a held write and a last beat that goes ahead.
+  // stall_term_missing gives bank 2 the full enable without the output stage's last beat, which misses a
+  // last beat that stalls and then goes ahead.
   string bad_input = "";
   logic  held_missing_q = 1'b0;
+  logic  stall_missing_q = 1'b0;
 
   always @(posedge clk) begin
     held_missing_q <= dut.u_bank3.read_valid_next || dut.u_bank3.spill_last_next ||
                       (dut.u_bank3.out_valid && dut.u_bank3.out_last && dut.u_bank3.out_spill && dut.u_bank3.stall);
+    stall_missing_q <= dut.u_bank2.reset || dut.u_bank2.read_valid_next || dut.u_bank2.spill_last_next ||
+                       dut.u_bank2.write_meets_read;
   end
 
   initial begin
     void'($value$plusargs("bad=%s", bad_input));
     case (bad_input)
       "": ;
-      "held_term_missing": $display("bad input: %s", bad_input);
+      "held_term_missing", "stall_term_missing": $display("bad input: %s", bad_input);
       "access_in_reset": begin
         // Wait for the reset to open the gate, so that only the rule for the reset is broken
         $display("bad input: %s", bad_input);
@@ -83,6 +88,11 @@ module tb_spad;
   always @(held_missing_q) begin
     if (bad_input == "held_term_missing")
       force dut.u_bank3.sram_gate_enable = held_missing_q;
+  end
+
+  always @(stall_missing_q or dut.u_bank2.held_valid_q) begin
+    if (bad_input == "stall_term_missing")
+      force dut.u_bank2.sram_gate_enable = stall_missing_q || dut.u_bank2.held_valid_q;
   end
 
   longint edge_count = 0;
