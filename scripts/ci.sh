@@ -74,6 +74,9 @@ check xprop make xprop
 check xprop-bad make xprop-bad
 check xprop-tile-stitched make xprop-tile-stitched
 
+# SRAM clock gates: access and idle checks with their directed cases and bad enables
+check spad-gates make -C tests/unit/spad all
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
