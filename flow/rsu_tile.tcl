@@ -87,6 +87,9 @@ set clock_wire_layer M5
 set clock_max_slew 55
 set clock_max_skew 20
 
+# Scan enable: the functional input delay of 390 ps and about 1 ns to the clock gates and scan flops
+set scan_enable_max_delay 1400
+
 # Repair margins
 # Flat timing at the top reads hold 4 to 6 ps worse than the tile alone, and the fast corner loses 1 to 3 ps
 # from global routing to extraction, so hold is repaired to 8 ps.

@@ -197,7 +197,7 @@ set sram_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6
 # The clock gates of the two operand slots, which clock every operand port register, hang about 35 ps ahead
 # of their place in the balanced tree at the slow corner (about 22 ps at the fast one). The port registers
 # may stand 44.5 ps from the mean arrival.
-set port_gate_pattern {^u_staging\.g_slot\[\d+\]\.u_gate\.u_icg$}
+set port_gate_pattern {^u_staging\.g_slot\\?\[\d+\\?\]\.u_gate\.u_icg$}
 set port_gate_count 2
 set port_gate_lead 35.0
 
@@ -215,6 +215,10 @@ proc sram_gate {sram} {
     }
     error "[$sram getName]/clk has no driver"
 }
+
+# Scan enable: the functional input delay of 445 ps and about 1.45 ns to the tiles, which need about
+# 0.6 ns more inside, and to the top's clock gates and scan flops
+set scan_enable_max_delay 1900
 
 # Repair after the tree, with the tile's margins
 set setup_margin 10
@@ -247,8 +251,10 @@ proc repair_hold {script} {
     }
 }
 
-# Repair on extracted wires, with what sign-off asks and a little in hand
-set setup_margin_routed 5
+# Repair on extracted wires, with what sign-off asks and a little in hand. Setup keeps 15 ps, because flat
+# timing, whose mean clock arrival counts the tiles' registers, read a port path 12 ps worse than the top alone
+# (run r15).
+set setup_margin_routed 15
 set hold_margin_routed 2
 
 # Capacity that global routing holds back for the detailed router on each layer. With a quarter on every layer

@@ -70,7 +70,21 @@ puts [format "clock tree: tile clock pins %.1f to %.1f ps (spread %.1f), %d clk 
 # every SRAM keeps the best net of all rounds.
 set target [expr {$register_mean - $sram_tap_lead}]
 set units [$block getDefUnits]
-set candidates [ungated_nets [$block findNet clk]]
+# Leave out the nets that feed a tile clock pin or its delay buffer, since a gate's load there would move the
+# pin after it was evened out
+set candidates {}
+foreach candidate [ungated_nets [$block findNet clk]] {
+    set feeds_tile 0
+    foreach iterm [[lindex $candidate 0] getITerms] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq $tile_master || [string match *_clock_delay* [$load getName]]} {
+            set feeds_tile 1
+        }
+    }
+    if {!$feeds_tile} {
+        lappend candidates $candidate
+    }
+}
 foreach sram $srams {
     dict set taps $sram [dict create gate [sram_gate $sram] through $sram_gate_delay best "" best_error ""]
 }
@@ -125,6 +139,25 @@ foreach round {1 2 3} {
 foreach sram $srams {
     connect_tap [dict get $taps $sram gate] [dict get $taps $sram best]
 }
+estimate_parasitics -placement
+
+# Size each gate to bring its pin nearer the lead, since the tree's nets are tens of picoseconds apart
+foreach sram $srams {
+    set gate [dict get $taps $sram gate]
+    set best [[$gate getMaster] getName]
+    set best_error [expr {abs([arrival [$sram getName]/clk] - $target)}]
+    foreach cell $sram_gate_cells {
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        set error [expr {abs([arrival [$sram getName]/clk] - $target)}]
+        if {$error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $best]
+    puts [format "clock tree: %s clock %.1f ps ahead of the registers with a %s" [$sram getName] \
+        [expr {$register_mean - [arrival [$sram getName]/clk]}] $best]
+}
 foreach sram $srams {
     set_dont_touch [get_cells [[dict get $taps $sram gate] getName]]
 }
@@ -151,17 +184,20 @@ foreach gate $port_gates {
     set choice ""
     foreach candidate $candidates {
         lassign $candidate net driver
+        if {[string match *_clock_delay* [[$driver getInst] getName]]} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
         if {$distance > $sram_tap_reach} continue
-        set error [expr {abs([arrival [[$driver getInst] getName]/Y] - $aim)}]
+        set driven [arrival [[$driver getInst] getName]/Y]
+        if {$driven > $before - $port_gate_lead / 2} continue
+        set error [expr {abs($driven - $aim)}]
         if {$choice eq "" || $error < $choice_error} {
             set choice $net
             set choice_error $error
         }
     }
     if {$choice eq ""} {
-        error "clock tree: no clk tree net within $sram_tap_reach um of [$gate getName]"
+        error "clock tree: no earlier clk tree net within $sram_tap_reach um of [$gate getName]"
     }
     $input disconnect
     $input connect $choice
