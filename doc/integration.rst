@@ -24,7 +24,8 @@ Pins
 
 The abstract blocks M1 to M7 over the whole macro except at the pins, so you
 cannot route chip signals across the unit below M8. Each pin is left open
-with the layer's minimum spacing around it (0.024 um on M4 and M5). On M8
+by the spacing that the kit asks beside the obstruction next to it (see
+`Known limits`_). On M8
 the abstract blocks only the unit's supply straps, and on M9 nothing but
 the supply pins themselves. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, on M5 at the north and south edges and on M4 at
