@@ -61,11 +61,11 @@ puts [format "final: hold into the SRAMs at fast %.1f ps over %d pins" $sram_hol
 
 # Clock arrivals of the tile pins, the top's registers and the SRAM taps, at the slow corner without derates
 unset_timing_derate
-proc spread {pins} {
+proc spread {pins {property arrival_max_rise}} {
     set values {}
     set sum 0.0
     foreach pin $pins {
-        set value [get_property $pin arrival_max_rise]
+        set value [get_property $pin $property]
         lappend values $value
         set sum [expr {$sum + $value}]
     }
@@ -86,6 +86,12 @@ lassign [spread $sram_pins] sram_mean sram_low sram_high
 puts [format "final: tile clock pins %.1f to %.1f ps (spread %.1f), clk registers %.1f to %.1f ps, SRAM clocks %.1f to %.1f ps\
     (%.1f to %.1f ps ahead of the mean register)" $tile_low $tile_high [expr {$tile_high - $tile_low}] \
     $register_low $register_high $sram_low $sram_high [expr {$register_mean - $sram_high}] [expr {$register_mean - $sram_low}]]
+
+# Take the SRAM clocks' lead at the fast corner too, where it serves the SRAM inputs' hold
+set fast_register_mean [lindex [spread $registers arrival_min_rise] 0]
+lassign [spread $sram_pins arrival_min_rise] fast_sram_mean fast_sram_low fast_sram_high
+puts [format "final: SRAM clocks at fast %.1f to %.1f ps ahead of the mean register" \
+    [expr {$fast_register_mean - $fast_sram_high}] [expr {$fast_register_mean - $fast_sram_low}]]
 read_tree_constraints
 
 # Show the slowest clock edge at a register or macro at the typical corner
@@ -128,6 +134,8 @@ puts $summary [format "cell_area_um2 %.1f" [cell_area]]
 puts $summary [format "utilization %.1f%%" [expr {100 * ([cell_area] + $macro_area) / [core_area]}]]
 puts $summary [format "tile_clock_pin_spread_ps %.1f" [expr {$tile_high - $tile_low}]]
 puts $summary [format "sram_clock_lead_ps %.1f %.1f" [expr {$register_mean - $sram_high}] [expr {$register_mean - $sram_low}]]
+puts $summary [format "sram_clock_lead_fast_ps %.1f %.1f" [expr {$fast_register_mean - $fast_sram_high}] \
+    [expr {$fast_register_mean - $fast_sram_low}]]
 puts $summary [format "sram_hold_fast_ps %.1f" $sram_hold]
 puts $summary [format "clock_pin_slew_typical_ps %.1f" $worst_slew]
 close $summary
