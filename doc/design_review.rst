@@ -281,19 +281,23 @@ cover each case, and none of them has run.
        the bank's next ``held_valid_q`` and the output stage's spill last
        beat without a stall term, and OR the local ``held_valid_q`` into
        the gate.
-     - The bank's access assertion beside the locked bench, its directed
-       cases, and the check seen failing with the held term left out (not
-       yet run)
+     - ``tests/unit/spad`` (in CI): the access assertion on every bank, the
+       directed held-write case reached at all eight banks, and the
+       assertion seen failing with the held terms left out
    * - 21
      - A small gate on release 1.0's early tap adds about 49 ps at SS and
        26 ps at FF before the SRAM clock pin. The 40 ps lead drops to about
        14 ps at FF and the SRAM inputs miss hold by about 4 ps.
      - Medium
-     - Insert the gate before the clock tree with the pin's latency target,
-       use ``ICGx5`` or a buffer after the gate, and report the lead at SS
-       and FF and SRAM input hold at FF on extracted wires.
-     - The final stage's SRAM hold report and sign-off's hold check of the
-       release 1.1 build (not yet run)
+     - Take the gate (``ICGx5``) off the tree before it is built, hang it
+       after the tree on the net that gives the pin its lead with the delay
+       through the gate counted, size it among the ``ICG`` cells, and report
+       the lead at SS and FF and SRAM input hold at FF on extracted wires.
+     - Run r15: the gate replaces the tap buffer, is hung after the tree and
+       sized, and the final stage reads a lead of 30.3 to 40.0 ps at SS and
+       16.3 to 22.7 ps at FF, and SRAM input hold of +10.8 ps at FF on
+       extracted wires. Sign-off's hold check of the release 1.1 build is
+       not yet run
    * - 22
      - A top M6 wire on the stripe's edge track runs 0.032 um from a tile
        M6 wire for 39.5 um: 4.3 fF that neither SPEF holds, up to 22 ps on
@@ -303,8 +307,11 @@ cover each case, and none of them has run.
        out of the stripes, the tile is extracted with the stripes filled by
        grounded M6, and both levels keep 10 ps of setup margin against the
        switching part.
-     - The tile's extraction with filled stripes and both levels' sign-off
-       slack in the release 1.1 build (not yet run)
+     - Run r15: the tile is extracted with 840 grounded stripe tracks (+12.5
+       ps setup at SS) and the top's routed repair keeps 15 ps. The clock
+       tree is not kept out of the stripes: 936 um of clock M6 crosses the
+       tiles in r15, at least 0.176 um from any tile wire. Sign-off of the
+       release 1.1 build is not yet run
    * - 23
      - With a 12 um middle channel the row pitch of 131.88 um is 2.28 um off
        the 5.4 um strap grid, so the top's M6 straps cut 13 of the 40
@@ -313,7 +320,9 @@ cover each case, and none of them has run.
      - Middle channel of 9.72 um (row pitch 129.6 um), and a floorplan check
        that every tile's offset from the top's M6 grid is a multiple of
        5.4 um.
-     - The floorplan check in CI and its bad-input run (not yet written)
+     - ``make stripe-check-top`` and ``make stripe-check-top-bad`` in
+       ``make signoff``; the check fails on release 1.0.1's floorplan and on
+       the doctored copy (r15)
    * - 24
      - The idle saving of the SRAM gates is the SRAM model's flat energy per
        clock edge, and the specification's idle limit counts standard cells
@@ -329,7 +338,9 @@ cover each case, and none of them has run.
      - Directed cases for each way ``ce_in`` rises, and an assertion that no
        gated edge occurs after two idle cycles of the workload's idle
        window.
-     - The bank tests beside the locked bench (not yet written)
+     - ``tests/unit/spad`` (in CI): directed cases for each way ``ce_in``
+       rises, the idle assertion in the locked workload, seen failing on an
+       enable stuck at 1; sign-off runs it as an extra bench for mutants
 
 The review also worked these cases and found them sound: the tile's M6
 tracks after the stripes (about 741 left against 78 used), the top's access

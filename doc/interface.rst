@@ -1095,6 +1095,25 @@ clock already stops in every stall. Registers that load only on an event
 (the warp registers, fill and hold registers, chain contexts and totals
 lanes) ignore the force.
 
+Each scratchpad bank gates its SRAM's clock (``rsu_sram_clock_gate``
+around ``ICGx5_ASAP7_75t_L``). The gate is enabled by a register in the
+bank wrapper, loaded in every cycle with
+
+.. code-block:: text
+
+   next enable = rst | next read_valid | spill last beat entering the output stage
+                 | spill last beat in the output stage | write meets read
+
+and ORed with the bank's ``held_valid_q``. The SRAM therefore sees a clock
+edge at every access (a read, a spill's last beat that goes ahead, a held
+write), at the edge after a spill's last beat that stalls or is held, in
+every cycle of a core reset and in the cycle after it, and at no other
+time. The SRAM's ``ce_in`` is unchanged by the gate, so a stalled last beat
+clocks the SRAM with ``ce_in`` at 0. The registers of the bank wrappers and
+of the rest of the unit see no change. The SRAM clock pin is driven by the
+gate about 40 ps ahead of the top's registers at SS, as in earlier releases
+it was driven by a tap buffer (see the plan's Clocking section).
+
 The test enable of every gate is ``scan_en``. While a domain's reset is
 asserted its gates are forced on, so the synchronous reset reaches every
 register whatever the valid and stall bits hold. The root gate's enable

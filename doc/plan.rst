@@ -222,14 +222,18 @@ length of that detour, and planned repeaters in the bands did not lower
 their count (r12, experiment E3).
 
 Release 1.1 leaves part of the tile's M6 to the top. The tile's M6 supply
-straps come in VDD and VSS pairs 0.672 um high every 5.4 um. Between two
+straps come in VSS and VDD pairs 0.672 um high every 5.4 um. Between two
 pairs the tile's router is kept off a stripe of 40 M6 tracks (2.56 um at
-the 0.064 um pitch), centred between the pairs, by a routing blockage in
-the tile's floorplan. The top routes only on the inner 38 tracks, so one
-empty track separates every top wire from the nearest tile wire on M6. The
-tile keeps about 1 um of M6 on each side of every pair. Its abstract blocks
-M6 everywhere except over these stripes and its pins, so the top's router
-can run east-west wires straight across a tile in the stripes.
+the 0.064 um pitch), centred between the pairs, by a routing blockage that
+the tile's power grid stage draws (``stripe_tracks`` in
+``flow/rsu_tile.tcl``). The tile's abstract opens the inner 38 tracks of
+each stripe to the top and blocks M6 everywhere else but at its pins. The
+tiles stand an odd number of half pitches off the top's M6 tracks, so the
+edges of each opening fall on top tracks and 37 top tracks lie inside it,
+each 0.048 um clear of its edges. In the first routed tile (run r15) no
+tile M6 wire came closer than 0.096 um to a stripe's blockage, so at least
+0.176 um separate a top wire in a stripe from a tile wire beside it. The
+tile keeps about 1 um of M6 on each side of every pair.
 
 .. list-table::
    :header-rows: 1
@@ -240,23 +244,29 @@ can run east-west wires straight across a tile in the stripes.
    * - M6 tracks over a tile's height
      - 1,873 (119.88 um at 0.064 um)
    * - Stripes per tile
-     - 21 full periods inside the tile outline, 798 tracks for the top
-       (38 of the 40 in each)
+     - 21 full periods inside the tile outline, 777 top tracks (37 in the
+       38-track opening of each)
    * - Left to the tile
      - about 740 tracks outside the straps (with their wide-metal spacing)
        and the stripes, against the 3,078 um of M6 wire that the tile
-       routed in r12 (about 80 tracks across its 39 um width)
+       routed in r12 (about 80 tracks across its 39 um width); 1,798 um
+       in r15, none of it in a stripe
    * - Top's east-west M6 tracks across a row of tiles
-     - 798, against about 250 nets in the middle channel
+     - 777, against about 250 nets in the middle channel
 
 The stripes continue east of each tile over its bank gap and its SRAM,
 which blocks only M1 to M4, and over the channels, so a top net can cross a
 whole row on M6. For that the top's own M6 straps must fall on the tiles'
-pairs in both rows: the row pitch becomes 129.6 um (24 x 5.4 um, and 480
-cell rows), with a middle channel of 9.72 um, and the floorplan check
-asserts that every tile's y offset from the top's M6 grid is a multiple of
-5.4 um. The north and south bands gain 1.14 um each, and the outline stays
-as it is. The middle channel keeps about 330 tracks for its 250 wires, and
+pairs in both rows: the rows and the south band step by 10.8 um (a
+multiple of the 2.16 um row pair and of the 5.4 um strap pitch), so the
+row pitch becomes 129.6 um (24 x 5.4 um) with a middle channel of 9.72 um,
+and the top's M6 straps move up by 1.08 um (offset 1.593 um) onto the
+tiles' pairs. ``make stripe-check-top`` asserts that every tile's offset
+from the top's M6 straps is a whole number of pitches. It fails on
+release 1.0.1's floorplan (every tile 1.08 or 2.16 um off) and on a copy
+with one tile moved by 2.16 um (``make stripe-check-top-bad``). The south
+band stays 10.8 um, the north band grows from 10.26 to 12.42 um, and the
+outline stays as it is. The middle channel keeps about 330 tracks for its 250 wires, and
 the stripes take the east-west nets that detoured through it. The top's M7
 straps (10.8 um pitch) still land on the tile's M6 pins, and their vias sit
 on the straps, outside the stripes. The top's clock tree stays out of the
@@ -446,35 +456,45 @@ estimate. The specification's idle limit counts standard cells only and is
 carried by the root gates; the power report gives standard-cell idle and
 full-load power apart from the SRAMs.
 
-Release 1.1 gates each bank's SRAM clock through the project's clock-gate
-wrapper (``rsu_clock_gate``), with ``scan_en`` as its test enable. The gate
-is enabled in the cycles in which the bank may access the SRAM: a read, a
-held write, or the last beat of a spill whether or not it stalls. The SRAM's
-own ``ce_in`` stays the exact access of release 1.0, so a stalled spill
-beat clocks the SRAM with ``ce_in`` at 0.
+Release 1.1 gates each bank's SRAM clock through its own wrapper
+(``rsu_sram_clock_gate`` around ``ICGx5_ASAP7_75t_L``), with ``scan_en`` as
+its test enable. The gate is enabled in the cycles in which the bank may
+access the SRAM: a read, a held write, or the last beat of a spill whether or
+not it stalls. The SRAM's own ``ce_in`` stays the exact access of release
+1.0, so a stalled spill beat clocks the SRAM with ``ce_in`` at 0.
 
 The access terms come from far registers: ``read_valid_q`` of the operand
 staging in the north band, and the tag pipeline's output stage in the
-sequencer in the east band, whose path into the write data of SRAM 0 sets
-the top's setup slack (+8.6 ps, r12). The enable is therefore a register in
-each bank wrapper, beside its gate, loaded from the next state of every
-access term: the staging's next ``read_valid_q``, the tag stage before the
-output stage, the output stage's own spill last beat with no stall term
-(which covers a beat that stalls and a beat that goes ahead and is then
-held), and the bank's next ``held_valid_q``. The bank's ``held_valid_q``
-itself is also ORed into the gate's enable, as it is a register beside the
-gate. The far terms then keep a full cycle, the stall and ready path never
-reaches the gate, and a spill costs at most one extra SRAM edge.
+sequencer in the east band, whose path into the write data of SRAM 0 set
+the top's setup slack in release 1.0 (+8.6 ps, r12). The enable is
+therefore a register in each bank wrapper, beside its gate, loaded from the
+next state of every access term: the staging's next ``read_valid_q``, the
+tag stage before the output stage, the output stage's own spill last beat
+with no stall term (which covers a beat that stalls and a beat that goes
+ahead and is then held), and the bank's next ``held_valid_q``. The bank's
+``held_valid_q`` itself is also ORed into the gate's enable, as it is a
+register beside the gate. The register also loads the bank's reset, so the
+SRAM clock runs through a core reset and in the cycle after it, as every
+other gate is forced on by its domain's reset. The far terms keep a full
+cycle but for the next ``read_valid_q``, which comes from the operand pins
+through the accept term (534 ps after the input delay, less its logic and
+wire), and the stall and ready path never reaches the gate. A spill costs
+at most one extra SRAM edge.
 
-The gate is inserted before the clock tree is built, with the SRAM pin's
-latency target set so that the tree hangs the gate high enough for the
-40 ps lead at the pin, and it is an ``ICGx5`` (about 52 ps into the SRAM's
-clock pin at SS, 66 ps of slew) or is followed by a buffer. Put on the
-release 1.0 tap, a small gate would add about 49 ps at SS and 26 ps at FF
-between the tap and the pin, which no tap sizing takes back, and would turn
-the 22 ps of hold slack at the SRAM inputs at FF into about -4 ps. The lead
-is reported at SS and FF, and hold into the SRAM inputs at FF on extracted
-wires.
+The gate takes the place of the tap buffer of release 1.0. It is taken off
+``clk`` before the tree is built and set beside its SRAM's clock pin. After
+the tree it is hung on the ungated tree net that brings the SRAM pin
+closest to the 40 ps lead, over three rounds that correct the choice by the
+delay measured through the gate (about 52 ps at SS for an ``ICGx5``), and
+it is then sized among the ``ICGx3`` to ``ICGx8DC`` cells to come nearer
+the lead, because the tree's nets lie tens of picoseconds apart. Nets that
+feed a tile clock pin or its delay buffer are left out, since a gate's load
+there would move the tile pin after it was evened out. The routed repair
+stage sizes each gate again on the extracted wires. Put on the release 1.0
+tap without that correction, a small gate would add about 49 ps at SS and
+26 ps at FF between the tap and the pin and would turn the 22 ps of hold
+slack at the SRAM inputs at FF into about -4 ps. The lead is reported at
+SS and FF, and hold into the SRAM inputs at FF on extracted wires.
 
 A check beside the locked testbench asserts at every rising edge of ``clk``
 that the SRAM is never accessed (``ce_in`` at 1) in a cycle whose gated
@@ -485,6 +505,12 @@ one cycle, a spill's last beat that stalls for 1 and for 10 cycles and then
 goes ahead, and a reset with a held write pending. A second assertion
 checks that no gated edge occurs after two idle cycles in the sustained
 workload's idle window, which catches an enable that is on too often.
+Both run in ``tests/unit/spad`` (``make -C tests/unit/spad all``, in CI),
+where each is also seen failing on a forced bad enable (the held terms left
+out, the output stage's term left out, ``ce_in`` at 1 in reset, an enable
+stuck at 1). Sign-off runs the workload with both checks bound in as an
+extra bench, so that its mutants count them: a test enable stuck at 1 on a
+gate survives the locked bench, which cannot see an extra clock edge.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
 clocks run at 200 MHz. Each stage has a clock gate (``ICGx2_ASAP7_75t_L``

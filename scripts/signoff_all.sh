@@ -68,6 +68,9 @@ ROUTED="OWN_TOP_STAGE=routed"
 step scan-shift-tile make THREADS="$THREADS" scan-shift-tile
 step scan-shift-top make THREADS="$THREADS" scan-shift-top SCAN_TOP_NETLIST=build/colugo_rsu/colugo_rsu.v \
     SCAN_TOP_TILE_NETLIST=build/rsu_tile/views/rsu_tile.v
+step stripes make stripe-check-top
+step stripes-bad make stripe-check-top-bad
+step spad-gates make -C tests/unit/spad all
 step xprop make xprop
 step xprop-final make xprop-final
 step slvt-share make "$ROUTED" slvt-share
