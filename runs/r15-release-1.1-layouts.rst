@@ -195,6 +195,12 @@ Run 5 has the restitch, run 6 the restitch and the delay cells.
      - +25.4 / +8.0
      - +27.4 / +8.0
 
+.. image:: pictures/r15-top-routed.png
+   :width: 500
+
+Run 6's routed top. The light blue east-west M6 wires cross the tiles in the
+stripes.
+
 Run 4 is the SRAM gates, stripes, slot tap and scan-enable bound, with the
 routed repair keeping 15 ps of setup. Its flat setup (+2.4 ps) was set by
 ``operand_desc[14]`` to ``u_staging.operand_ready_q``, whose clock arrives
