@@ -70,3 +70,10 @@ macro_mw.fakeram_256x128 = 5.0
 what = "unread_input"
 names = ["operand_desc[21]", "operand_desc[22]", "operand_desc[23]", "operand_desc[24]", "operand_desc[25]", "operand_desc[26]", "operand_desc[27]", "operand_desc[28]", "operand_desc[29]", "operand_desc[30]", "operand_desc[31]"]
 reason = "descriptor bits 31 to 21 are reserved: the specification asks for 0 and the unit ignores them"
+
+# Rerun the workload with the SRAM idle check bound at the pins, so that mutants count an SRAM clock running while idle
+[[extra_bench]]
+top = "colugo_rsu_tb"
+files = ["sim/fakeram_256x128.sv", "tb/colugo_rsu_tb.sv", "tests/unit/spad/spad_sram_probe.sv",
+         "tests/unit/spad/spad_pin_idle_check.sv"]
+plusargs = ["+test=workload"]
