@@ -340,7 +340,9 @@ cover each case, and none of them has run.
        window.
      - ``tests/unit/spad`` (in CI): directed cases for each way ``ce_in``
        rises, the idle assertion in the locked workload, seen failing on an
-       enable stuck at 1; sign-off runs it as an extra bench for mutants
+       enable stuck at 1; sign-off runs a variant bound to the top's ports and
+       the SRAM models as an extra bench, which catches a gate's test enable
+       inverted (27 of 30 mutants)
 
 The review also worked these cases and found them sound: the tile's M6
 tracks after the stripes (about 741 left against 78 used), the top's access

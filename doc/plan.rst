@@ -508,9 +508,12 @@ workload's idle window, which catches an enable that is on too often.
 Both run in ``tests/unit/spad`` (``make -C tests/unit/spad all``, in CI),
 where each is also seen failing on a forced bad enable (the held terms left
 out, the output stage's term left out, ``ce_in`` at 1 in reset, an enable
-stuck at 1). Sign-off runs the workload with both checks bound in as an
-extra bench, so that its mutants count them: a test enable stuck at 1 on a
-gate survives the locked bench, which cannot see an extra clock edge.
+stuck at 1). Sign-off runs the workload with a variant of the idle check
+as an extra bench, so that its mutants count it: a test enable stuck at 1 on
+a gate survives the locked bench, which cannot see an extra clock edge. The
+variant binds only to the top's ports and the SRAM models, because the
+mutant check builds on the flattened RTL, and it caught that mutant (27 of
+30 mutants caught with it, 26 without).
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
 clocks run at 200 MHz. Each stage has a clock gate (``ICGx2_ASAP7_75t_L``

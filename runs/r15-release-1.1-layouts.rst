@@ -217,9 +217,13 @@ What failed or went unchecked
 
 - An extra sign-off bench with the SRAM clock checks bound in stopped the
   mutant check: mutants build on the flattened RTL, where the checks'
-  hierarchical names do not exist. It was taken out. The mutant that inverts
-  a bank gate's test enable survives the locked bench (26 of 30 at a bar of
-  26); ``tests/unit/spad`` catches such an enable in CI.
+  hierarchical names do not exist. It was replaced by a variant of the idle
+  check bound only to the top's ports and the SRAM models, with which the
+  mutant check caught 27 of 30 (19 of 20 in control); the mutant that
+  inverts bank 0's gate test enable, which survives the locked bench alone
+  (26 of 30), is caught. Survivors: two in the FP32 format compare, a tile
+  stage gate's test enable inverted, and a tile stage gate enable stuck at
+  1. A release counts the locked bench alone (26 of 30, at the bar).
 - A flow estimate of the gap between flat timing's mean clock arrival and the
   top's own was tried and dropped, because it gave the wrong sign against
   flat timing. Flat timing and sign-off also extract the top differently:
