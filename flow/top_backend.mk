@@ -11,10 +11,10 @@ TOP_ROUTED_TILE_ACCESS ?= build/rsu_tile/access
 TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_ACCESS)/rsu_tile.lef
 TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
 
-# Closure settings, off in the released flow: hold repair with the kit's delay cells, and the clk chains
-# restitched by clock-tree leaf after the tree
-TOP_HOLD_DELAY_CELLS ?= 0
-TOP_SCAN_RESTITCH ?= 0
+# Closure settings, on since release 1.1 (run r15): hold repair with the kit's delay cells, and the clk
+# chains restitched after the tree in a short tour of their clock-tree leaves
+TOP_HOLD_DELAY_CELLS ?= 1
+TOP_SCAN_RESTITCH ?= 1
 TOP_HOLD_SETTING = TOP_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS)
 TOP_RESTITCH_SETTING = TOP_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH)
 TOP_RESTITCH_SCRIPT = $(if $(filter 1,$(TOP_SCAN_RESTITCH)),flow/top/scan_restitch.tcl)

@@ -134,7 +134,10 @@ The restitch now walks each chain's leaves in a short tour of their
 positions and ends each chain beside its scan output (flow/top/scan_restitch.tcl).
 At global route it took the hold buffers on scan inputs from 5,043 to 895 and
 the scan-hop wire from 35,466 to 26,904 um, and lowered electrical repair.
-Run 5 has the restitch, run 6 the restitch and the delay cells.
+Run 5 has the restitch, run 6 the restitch and the delay cells. Both
+settings are now on by default, since run 6 met flat timing with margin,
+passed sign-off's slack and electrical checks and shifted all 20 chains
+(``make scan-shift-top`` on its final netlists).
 
 .. list-table:: Top, final stage
    :header-rows: 1
