@@ -219,3 +219,23 @@ derates and the 25 ps setup uncertainty in.
      - n/a
      - 8,234 and 8 SRAMs, 8 tiles
      - 60,280
+   * - `r15 <r15-release-1.1-layouts.rst>`_
+     - rsu_tile
+     - final, with the M6 stripes (sign-off PASS, 28 checks)
+     - +12.5 (flow, stripes filled)
+     - 0
+     - +8.0 (FF, flow)
+     - 3 tracks on 3 edges
+     - 0
+     - 2,825
+     - 20,451
+   * - `r15 <r15-release-1.1-layouts.rst>`_
+     - colugo_rsu
+     - run 6: SRAM gates, stripes, both closure settings, to the final stage
+     - +29.4 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - 7,363 and 8 SRAMs, 8 tiles
+     - 49,966
