@@ -128,13 +128,14 @@ $(DELIVERY_SCRATCH)/manifest.key: FORCE
 	@STAMP_WORDS="$(DELIVERY_COMMIT) $(RUN)" $(STAMP) $@ scripts/manifest.py
 
 # Manifest, written once every view has passed its checks. The top must have been built on this build's
-# tile: the views that its flow read are the tile's own flow views, from which the delivered ones are made,
-# and its GDS merged the delivered tile GDS.
+# tile: its flow read the delivered tile abstract and the tile's own flow timing views, and its GDS merged
+# the delivered tile GDS.
 $(DELIVERY)/MANIFEST.tsv: $(addprefix $(DELIVERY)/,$(DELIVERY_NAMES)) $(DELIVERY_READS) $(DELIVERY_PERIODS) \
         $(DELIVERY_LEF_CHECKS) $(DELIVERY_SCRATCH)/manifest.key
-	@for view in $(TOP_ROUTED_TILE_FILES); do \
-	    cmp -s $$view $(HANDOFF_VIEWS)/$$(basename $$view) \
-	        || { echo "handoff: the top was built on $$view, which differs from this build's tile view"; exit 1; }; \
+	@for pair in $(TOP_ROUTED_TILE_LEF):$(HANDOFF_ACCESS)/rsu_tile.lef \
+	    $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib:$(HANDOFF_VIEWS)/rsu_tile.$(corner).lib); do \
+	    cmp -s $${pair%%:*} $${pair#*:} \
+	        || { echo "handoff: the top was built on $${pair%%:*}, which differs from this build's $${pair#*:}"; exit 1; }; \
 	done
 	@cmp -s $(TOP_ROUTED_TILE_GDS) $(TILE_DELIVERY)/rsu_tile.gds \
 	    || { echo "handoff: the top merged $(TOP_ROUTED_TILE_GDS), which differs from the delivered tile GDS"; exit 1; }
