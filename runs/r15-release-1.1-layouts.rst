@@ -213,7 +213,25 @@ routed repair keeping 15 ps of setup. Its flat setup (+2.4 ps) was set by
 +8.05 ps at FF).
 
 Sign-off's slack, electrical and clock checks of the top passed on run 4
-(slack 36 of 36, electrical 13 of 13), and of run 6 as given below.
+and on run 6 (slack 36 of 36, electrical 13 of 13, clocks 16 of 16), and the
+tile's full sign-off passed (SIGNOFF PASS, 28 checks) on its r15 layout.
+
+Hand-off
+--------
+
+The delivered abstracts now open each pin by the spacing that the kit asks
+beside the obstruction next to it, wide-metal spacing included, and the LEF
+check fails where that spacing is short. On release 1.0.1's abstracts it
+fails every pin shape (2,180 top M5, 63 top M4, and all 683 of the tile's),
+mostly at the pin's inner end, where the obstruction beyond is wide, and
+beside the long sides of 513 top M5 and 24 top M4 pins. ``make handoff``
+passed on run 6's layouts (28 files in the manifest) after its manifest rule
+was taken to the tile abstract that the top now reads, and ``make
+handoff-bad`` failed every check on its bad input. From the hand-off log::
+
+    colugo_rsu M5: 0 of 2180 pin shapes closer to an obstruction than the kit's spacing; nearest obstruction 0.025 um, nearest wide obstruction 0.072 um
+    rsu_tile func SS: clk 823.2 ps within clk at 889.0 ps (margin 65.8 ps)
+    colugo_rsu func SS: clk 834.6 ps within clk at 889.0 ps (margin 54.4 ps)
 
 What failed or went unchecked
 -----------------------------
@@ -232,5 +250,5 @@ What failed or went unchecked
   flat timing. Flat timing and sign-off also extract the top differently:
   one capture clock read 11 ps apart.
 - The clock tree is not kept out of the stripes.
-- ``make signoff``, ``make record`` and the hand-off were not run on these
-  layouts; the tile's full sign-off is given below.
+- ``make signoff`` was not run on these layouts, and the top's full
+  sign-off (DRC, LVS, IR, power and the rest) was not run.
