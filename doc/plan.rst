@@ -269,8 +269,9 @@ band stays 10.8 um, the north band grows from 10.26 to 12.42 um, and the
 outline stays as it is. The middle channel keeps about 330 tracks for its 250 wires, and
 the stripes take the east-west nets that detoured through it. The top's M7
 straps (10.8 um pitch) still land on the tile's M6 pins, and their vias sit
-on the straps, outside the stripes. The top's clock tree stays out of the
-stripes, so no clock edge couples into a tile net beside it.
+on the straps, outside the stripes. The top's clock tree is not kept out
+of the stripes: 936 um of clock wire crosses the tiles on M6 in run r15,
+each at least 0.176 um from a tile wire.
 
 Neither level's extraction sees the other's wires. With the empty track at
 each stripe edge, a top M6 wire couples to the tile's nearest M6 wire at
