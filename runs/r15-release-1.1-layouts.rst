@@ -125,7 +125,16 @@ registers sat 37 ps after it. The two operand slot gates, which clock every
 operand port register, now hang on a tap about 35 ps earlier at SS (33.6 and
 39.3 ps in run 4). At global route that took the hold buffers behind input
 ports from 6,686 to 5,709 and all hold buffers from 15,395 to 14,729, against
-the same build without it.
+the same build without it. The ports are still repaired well past their
+need: on the final layouts, read in the flow at FF, the worst hold slack from
+an operand port is +19.9 ps in r13 (``g_slot[0].data_q[55]``) and +19.3 ps
+in run 6 (``g_slot[1].data_q[1009]``), with ``operand_data[5]`` at +36.9 and
++25.5 ps. Most of those buffers go in after the tree, on placement's wire
+estimates, which that cause does not explain; it is open.
+
+Run 6's final DEFs have the MD5 sums 05cdbc09ae65... (tile) and
+3be817047839... (top), and the build of ``make record`` on main gave the
+same.
 
 Closure settings
 ----------------
