@@ -129,8 +129,9 @@ the same build without it. The ports are still repaired well past their
 need: on the final layouts, read in the flow at FF, the worst hold slack from
 an operand port is +19.9 ps in r13 (``g_slot[0].data_q[55]``) and +19.3 ps
 in run 6 (``g_slot[1].data_q[1009]``), with ``operand_data[5]`` at +36.9 and
-+25.5 ps. Most of those buffers go in after the tree, on placement's wire
-estimates, which that cause does not explain; it is open.
++25.5 ps. Run 6's hold buffers went in after the tree (2,725) and at
+global route (3,579), on estimated wires. Why the ports end so far past
+their need is open.
 
 Run 6's final DEFs have the MD5 sums 05cdbc09ae65... (tile) and
 3be817047839... (top), and the build of ``make record`` on main gave the
