@@ -22,15 +22,15 @@ colugo_rsu,timed_endpoints,49252
 colugo_rsu,wire_length_um,806935
 rsu_tile,bench_load_end_ns,2202.8
 rsu_tile,bench_load_start_ns,84.5
-rsu_tile,cell_area_um2,2814.16
+rsu_tile,cell_area_um2,2825.36
 rsu_tile,core_area_um2,4335.39
 rsu_tile,die_area_um2,4673.88
 rsu_tile,excepted_endpoints,0
 rsu_tile,exceptions,2
-rsu_tile,hold_slack_ns,0.006789
+rsu_tile,hold_slack_ns,0.007081
 rsu_tile,period_ns,0.889
-rsu_tile,power_mw,16.6452
-rsu_tile,setup_slack_ns,0.032982
+rsu_tile,power_mw,16.8031
+rsu_tile,setup_slack_ns,0.017209
 rsu_tile,synth_cells,17489
-rsu_tile,timed_endpoints,12584
-rsu_tile,wire_length_um,71190.3
+rsu_tile,timed_endpoints,12634
+rsu_tile,wire_length_um,71903.3
