@@ -38,4 +38,5 @@ ci-early-tile: $(TILE_CI_ODB)
 
 # The top is judged against views of the placed tile
 ci-early-top: $(TOP_BUILD)/synth/synth.v tile-corner-views-top
-	$(SIGNOFF) run signoff/colugo_rsu.toml --early $(TOP_BUILD)/synth/synth.v -D tile_views=$(TOP_TILE_VIEWS)
+	$(SIGNOFF) run signoff/colugo_rsu.toml --early $(TOP_BUILD)/synth/synth.v -D tile_views=$(TOP_TILE_VIEWS) \
+	    -D tile_access=$(TOP_TILE_VIEWS)

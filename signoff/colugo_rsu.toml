@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 tile_views = "build/rsu_tile/views"
+tile_access = "build/rsu_tile/access"
 tile_gds = "build/rsu_tile/final.gds"
 
 [files]
@@ -23,9 +24,10 @@ sdc = ["constraints/colugo_rsu.shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The top was laid out on the tile's abstract with its M6 stripes and pins open
 [[macro]]
 name = "rsu_tile"
-lef = "$tile_views/rsu_tile.lef"
+lef = "$tile_access/rsu_tile.lef"
 gds = "$tile_gds"
 lib = { slow = "$tile_views/rsu_tile.SS.lib", typical = "$tile_views/rsu_tile.TT.lib", fast = "$tile_views/rsu_tile.FF.lib" }
 
