@@ -243,6 +243,26 @@ handoff-bad`` failed every check on its bad input. From the hand-off log::
     rsu_tile func SS: clk 823.2 ps within clk at 889.0 ps (margin 65.8 ps)
     colugo_rsu func SS: clk 834.6 ps within clk at 889.0 ps (margin 54.4 ps)
 
+make record
+-----------
+
+``make record`` ran on main's build of the adopted settings (the same final
+DEFs as run 6) from 05:11. The tile gave SIGNOFF PASS (27 checks) and its
+figures went into runs/signoff.csv. The top passed every check it reached
+(clocks 16 of 16, slack 36 of 36, ir, gatesim, lvs and the rest) but failed
+routing::
+
+    FAIL  routing      5 of 8 items passed, 4944 s
+            fail rules/Short/M6: 4372 in .../routing/violations.txt: _01267_ and inst:u_tile0 at 53.190 200.080 um, ...
+
+Sign-off read the tile through its flow abstract, which blocks all of M6, so
+every top wire in a stripe was a short with the tile. With the abstract
+that the top was laid out on (stripes and pins open) named in the top's
+sign-off configuration, ``--only routing,macros`` passed on the same layout
+(routing 6 of 6, macros 11 of 11). The top's record was stopped there and
+is to be made again; its DRC, antenna, mutants and record checks did not
+run.
+
 What failed or went unchecked
 -----------------------------
 
