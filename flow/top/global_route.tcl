@@ -16,7 +16,8 @@ free_scan_enable
 set reports $build/reports
 file mkdir $reports
 
-# Route on M2 to M7. The tiles block M1 to M6 and the SRAMs M1 to M4, so top wires cross a tile on M7 only.
+# Route on M2 to M7. The tiles block M1 to M5 and M6 outside their stripes, and the SRAMs M1 to M4, so top wires
+# cross a tile on M7 or in its M6 stripes.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -5,7 +5,7 @@ load_stage 6_detail_place
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-# Write the abstract with every used layer blocked over the tile, so that the top crosses it on M7 only
+# Write the abstract with every used layer blocked over the tile. Its M6 stripes are opened afterwards.
 write_abstract_lef -bloat_occupied_layers $views/rsu_tile.lef
 puts "views: $views/rsu_tile.lef"
 
