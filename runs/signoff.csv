@@ -7,19 +7,19 @@ colugo_rsu,bench_latency_cycles,26
 colugo_rsu,bench_load_end_ns,2356.7
 colugo_rsu,bench_load_start_ns,566.3
 colugo_rsu,bench_warp_interval,2
-colugo_rsu,cell_area_um2,8469.51
+colugo_rsu,cell_area_um2,7363.21
 colugo_rsu,core_area_um2,99104.6
 colugo_rsu,die_area_um2,101871
 colugo_rsu,excepted_endpoints,140
 colugo_rsu,exceptions,15
-colugo_rsu,hold_slack_ns,0.005444
+colugo_rsu,hold_slack_ns,0.008234
 colugo_rsu,max_delays_ns,0.889
 colugo_rsu,period_ns,0.889
-colugo_rsu,power_mw,239.392
-colugo_rsu,setup_slack_ns,0.008625
-colugo_rsu,synth_cells,23699
-colugo_rsu,timed_endpoints,49252
-colugo_rsu,wire_length_um,806935
+colugo_rsu,power_mw,234.685
+colugo_rsu,setup_slack_ns,0.041259
+colugo_rsu,synth_cells,23626
+colugo_rsu,timed_endpoints,49308
+colugo_rsu,wire_length_um,698432
 rsu_tile,bench_load_end_ns,2202.8
 rsu_tile,bench_load_start_ns,84.5
 rsu_tile,cell_area_um2,2825.36
