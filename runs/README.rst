@@ -239,3 +239,53 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 7,363 and 8 SRAMs, 8 tiles
      - 49,966
+   * - `r16 <r16-release-1.1.rst>`_
+     - rsu_tile
+     - release 1.1, whole sign-off run with --release (SIGNOFF PASS, 28 checks); layout as r15
+     - +17.2
+     - 0
+     - +7.1 (FF)
+     - 3 tracks on 3 edges
+     - 0
+     - 2,825
+     - 20,451
+   * - `r16 <r16-release-1.1.rst>`_
+     - colugo_rsu
+     - release 1.1, whole sign-off run with --release (SIGNOFF PASS, 30 checks); layout as r15's run 6
+     - +41.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 7,363 and 8 SRAMs, 8 tiles
+     - 49,966
+   * - `r16 <r16-release-1.1.rst>`_
+     - colugo_rsu
+     - experiment: clock routed on M4 and M5 from the built tree, stopped after global route (not adopted)
+     - -86.2 (flow)
+     - -10,727
+     - +1.6 (FF, flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - `r16 <r16-release-1.1.rst>`_
+     - colugo_rsu
+     - experiment: hold repair of missed ends only at global route, to the final stage (not in 1.1)
+     - +41.3 (flow)
+     - 0
+     - +8.6 (FF, flow)
+     - 0
+     - 0
+     - 7,190 and 8 SRAMs, 8 tiles
+     - 47,003
+   * - `r16 <r16-release-1.1.rst>`_
+     - colugo_rsu
+     - experiment: as above, and port delay cells a size down after the tree, to the final stage (not adopted)
+     - +45.6 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - 7,248 and 8 SRAMs, 8 tiles
+     - 48,156

@@ -260,8 +260,7 @@ every top wire in a stripe was a short with the tile. With the abstract
 that the top was laid out on (stripes and pins open) named in the top's
 sign-off configuration, ``--only routing,macros`` passed on the same layout
 (routing 6 of 6, macros 11 of 11). The top's record was stopped there and
-is to be made again; its DRC, antenna, mutants and record checks did not
-run.
+made again in r16, where it passed (29 checks).
 
 What failed or went unchecked
 -----------------------------
@@ -280,5 +279,5 @@ What failed or went unchecked
   flat timing. Flat timing and sign-off also extract the top differently:
   one capture clock read 11 ps apart.
 - The clock tree is not kept out of the stripes.
-- ``make signoff`` was not run on these layouts, and the top's full
-  sign-off (DRC, LVS, IR, power and the rest) was not run.
+- ``make signoff`` was not run on these layouts here. It ran in r16, the
+  release 1.1 build, which repeats them to the byte.
