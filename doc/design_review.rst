@@ -257,9 +257,9 @@ Review of the release 1.1 changes
 
 The plan's sections on top routing over the tiles and on the SRAM clock
 gates were reviewed against the requirements and the plan, with the kit's
-layer, capacitance and cell data. The fixes are in the plan. Neither change
-is built yet, so the tests and runs named below are the ones that will
-cover each case, and none of them has run.
+layer, capacitance and cell data. The fixes are in the plan. Both changes
+are built in release 1.1, and the last column names the test or run that
+covered each case: r15 for the layouts, r16 for the release build.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,8 @@ cover each case, and none of them has run.
        the gate.
      - ``tests/unit/spad`` (in CI): the access assertion on every bank, the
        directed held-write case reached at all eight banks, and the
-       assertion seen failing with the held terms left out
+       assertion seen failing with the held terms left out; passed again in
+       r16's ``make signoff``
    * - 21
      - A small gate on release 1.0's early tap adds about 49 ps at SS and
        26 ps at FF before the SRAM clock pin. The 40 ps lead drops to about
@@ -296,8 +297,9 @@ cover each case, and none of them has run.
      - Run r15: the gate replaces the tap buffer, is hung after the tree and
        sized, and the final stage reads a lead of 30.3 to 40.0 ps at SS and
        16.3 to 22.7 ps at FF, and SRAM input hold of +10.8 ps at FF on
-       extracted wires. Sign-off's hold check of the release 1.1 build is
-       not yet run
+       extracted wires. Run 6, the release layout, reads 29.1 to 40.9 ps at
+       SS, 17.9 to 23.7 ps at FF and +15.2 ps of SRAM input hold, and
+       sign-off's hold check passed on it in r16 (worst hold +8.2 ps at FF)
    * - 22
      - A top M6 wire on the stripe's edge track runs 0.032 um from a tile
        M6 wire for 39.5 um: 4.3 fF that neither SPEF holds, up to 22 ps on
@@ -310,8 +312,9 @@ cover each case, and none of them has run.
      - Run r15: the tile is extracted with 840 grounded stripe tracks (+12.5
        ps setup at SS) and the top's routed repair keeps 15 ps. The clock
        tree is not kept out of the stripes: 936 um of clock M6 crosses the
-       tiles in r15, at least 0.176 um from any tile wire. Sign-off of the
-       release 1.1 build is not yet run
+       tiles in r15 and r16, at least 0.176 um from any tile wire. Routing
+       the clock on M4 and M5 from the built tree missed setup by 86 ps
+       (r16, experiment). Sign-off passed at both levels in r16
    * - 23
      - With a 12 um middle channel the row pitch of 131.88 um is 2.28 um off
        the 5.4 um strap grid, so the top's M6 straps cut 13 of the 40
@@ -322,7 +325,7 @@ cover each case, and none of them has run.
        5.4 um.
      - ``make stripe-check-top`` and ``make stripe-check-top-bad`` in
        ``make signoff``; the check fails on release 1.0.1's floorplan and on
-       the doctored copy (r15)
+       the doctored copy (r15), and passed on the release build (r16)
    * - 24
      - The idle saving of the SRAM gates is the SRAM model's flat energy per
        clock edge, and the specification's idle limit counts standard cells
@@ -330,7 +333,9 @@ cover each case, and none of them has run.
      - Low
      - The plan marks the saving as a model estimate, and the power report
        gives standard-cell power apart from the SRAMs.
-     - The power report of the release 1.1 build (not yet run)
+     - The power report of the release 1.1 build (r16): standard cells
+       2.626 mW idle against 147.289 mW at full load at TT, SRAMs
+       1.031 mW idle, marked as a model estimate
    * - 25
      - The access assertion fires only on a missing edge; an enable stuck
        at 1 passes every test.
@@ -342,7 +347,8 @@ cover each case, and none of them has run.
        rises, the idle assertion in the locked workload, seen failing on an
        enable stuck at 1; sign-off runs a variant bound to the top's ports and
        the SRAM models as an extra bench, which catches a gate's test enable
-       inverted (27 of 30 mutants)
+       inverted (27 of 30 mutants; 26 of 30 by the locked bench alone, which
+       binds at a release, r16)
 
 The review also worked these cases and found them sound: the tile's M6
 tracks after the stripes (about 741 left against 78 used), the top's access

@@ -9,7 +9,7 @@ their own. You run it after the back end of both levels:
 
 .. code-block:: sh
 
-   make THREADS=4 handoff RUN=r13
+   make THREADS=4 handoff RUN=r16
 
 The target depends on the routed layouts, so a stale stage is built again
 first. Run it on a finished build, and watch for ``== LEVEL: stage`` lines
@@ -36,7 +36,8 @@ the folder name).
      - Abstract with the pins and supply straps. The routing layers that
        the level uses are blocked over its whole area except at each pin,
        which is left open by the spacing that the kit's rules ask between
-       the pin and the obstruction beside it. On
+       the pin and the obstruction beside it. The tile leaves 38 tracks of
+       each of its 21 M6 stripes open for the top's wires. On
        the top, M8 and M9 are blocked only where the top has metal that is
        not a pin, so the M9 supply pins are open.
    * - ``LEVEL.MODE.CORNER.lib``
@@ -53,13 +54,13 @@ the folder name).
 The kit's extraction rules hold one corner only, so the three SPEF files of
 a level come from one extraction and are the same file under three names.
 
-The flow keeps views of its own beside the delivered ones. The top was laid
-out against the tile's flow abstract, whose obstructions also cover the
-pins, and against tile models written without case analysis and derates,
-from which the top times both modes. The delivered tile abstract differs
-from the flow's only in its obstructions, and ``make handoff`` stops if the
-tile views that the top's flow read differ from this build's, or if the
-tile GDS that the top merged differs from the delivered one.
+The flow keeps views of its own beside the delivered ones. The top is
+placed against an abstract of the placed tile with its stripes open, and
+its back end reads the delivered tile abstract, with the stripes and pins
+open, and tile models written without case analysis and derates, from
+which the top times both modes. ``make handoff`` stops if the tile views
+that the top's flow read differ from this build's, or if the tile GDS that
+the top merged differs from the delivered one.
 
 Timing models
 -------------
@@ -110,7 +111,8 @@ the test enables, which are timed from it.
 Before the manifest is written, each timing model's minimum period at each
 corner is compared with the period of the clock on that pin in the model's
 mode, and each delivered abstract is read by a check that fails where a pin
-shape lies under an obstruction of its layer, or where its pins differ from
+shape lies under an obstruction of its layer or closer to one than the
+kit's spacing, wide-metal spacing included, or where its pins differ from
 those that the layout tool wrote. The logs are kept in
 ``build/h_handoff/period`` and ``build/h_handoff/lef``.
 
@@ -118,9 +120,10 @@ those that the layout tool wrote. The logs are kept in
 check the tile's source constraints, reads the tile's SDC with the slow
 library still named in a session that loads TT, holds the tile's ``func``
 model at SS to a 500 ps clock, holds the tile's ``shift`` read to the
-reasons of the functional constraints, checks the flow's tile abstract and
-the delivered one with a pin drawn as a polygon, and checks a manifest after
-its view was changed.
+reasons of the functional constraints, checks the flow's tile abstract, the
+delivered one with a pin drawn as a polygon, with a wide obstruction
+0.024 um from a pin and with M1 left open, and checks a manifest after its
+view was changed.
 
 The GDS files are written without time stamps, so two builds of one layout
 give the same bytes, and the top's GDS is merged again whenever the content

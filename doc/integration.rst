@@ -10,14 +10,11 @@ has no pins. The port behaviour, the clock periods and uncertainties, the
 port budgets and the reset rules are given in the specification
 (*Colugo-RSU interface*) and are not repeated here.
 
-Every figure below names the run that made it. Run r10 is the clean build
-of both levels from which the figures were read, and clean builds repeat it
-exactly (the tile's final DEF came out identical in two later builds,
-r11). Run r12 is release 1.0, the clean build of commit 633596b: its final
-layouts of both levels are r10's to the byte, its sign-off runs passed at
-the release bars, and its power report repeats r11's figures. Run r13 is
-release 1.0.1, which keeps those layouts to the byte and changes only the
-delivered views. Positions are in um from the macro's lower left corner.
+Every figure below names the run that made it. Run r16 is release 1.1,
+the clean build of commit 589f466, whose final layouts of both levels are
+those of run r15 (run 6) to the byte. Releases 1.0 and 1.0.1 (runs r12 and
+r13) had other layouts, and their figures no longer hold. Positions are in
+um from the macro's lower left corner.
 
 Pins
 ----
@@ -32,7 +29,7 @@ the supply pins themselves. Every signal pin is a shape 0.024 um wide and
 the west edge, with a minimum pitch of 0.096 um. The supply pins are the M9
 straps described under `Power`_.
 
-.. list-table:: Signal pins of the top's abstract (r10)
+.. list-table:: Signal pins of the top's abstract (r16)
    :header-rows: 1
    :widths: 10 44 8 38
 
@@ -43,11 +40,11 @@ straps described under `Power`_.
    * - north
      - ``operand_data`` (1,024)
      - M5
-     - x 47.820 to 316.716
+     - x 49.260 to 315.756
    * - north
      - ``operand_active``, ``operand_segment`` (32 each)
      - M5
-     - x 49.452 to 278.988
+     - x 50.508 to 280.908
    * - north
      - ``operand_desc`` (32), ``operand_valid``, ``operand_ready``
      - M5
@@ -55,11 +52,11 @@ straps described under `Power`_.
    * - south
      - ``result_data`` (1,024), ``result_mask`` (32)
      - M5
-     - x 64.812 to 324.300
+     - x 65.100 to 324.492
    * - south
      - ``result_ready``, ``result_valid``
      - M5
-     - x 189.900 and 189.996
+     - x 189.612 and 189.996
    * - west
      - ``scan_in``, ``scan_out`` of chains 2, 3, 6, 7, 10, 11, 14, 15
      - M4
@@ -83,7 +80,7 @@ straps described under `Power`_.
    * - west
      - ``scan_in``, ``scan_out`` of chains 0, 1, 4, 5, 8, 9, 12, 13
      - M4
-     - y 163.596 to 171.660
+     - y 161.484 to 171.660
    * - west
      - ``ring_rst_n``
      - M4
@@ -95,11 +92,11 @@ straps described under `Power`_.
    * - west
      - ``ring_out_data`` (8), ``ring_out_valid``
      - M4
-     - y 218.892 to 221.580
+     - y 211.404 to 213.900
    * - west
      - ``ring_in_data`` (8), ``ring_in_valid``
      - M4
-     - y 221.676 to 222.540
+     - y 221.676 to 222.444
 
 The bits of a bus are not placed in index order. Take each pin's position
 from the full table, which ``make pin-table`` writes from the top's LEF
@@ -116,7 +113,7 @@ rest. In ``shift`` every port has 2.0 ns.
 
 The reserved descriptor bits ``operand_desc[31:21]`` are read by no logic,
 so flat timing lists their 11 ports as unconstrained endpoints in both
-modes, and no other endpoint (r12 and r13). The constraints give that
+modes, and no other endpoint (r16). The constraints give that
 reason on an ``unconstrained`` line, which the hand-off and flat timing
 checks read.
 
@@ -128,10 +125,10 @@ west edge, and each drives the unit's own tree. Balance your clock
 distribution against the insertion delay that the Liberty views publish as
 the minimum and maximum clock tree path of each clock pin. The table gives
 them for a rising edge with 20 ps of transition at the pin. The views hold
-the full tables from 0 to about 320 ps of transition, and the falling edge
-comes later (at SS, ``clk`` 379.1 to 460.1 ps).
+the full tables from 0 to about 310 ps of transition, and the falling edge
+comes later (at SS, ``clk`` 296.2 to 391.2 ps).
 
-.. list-table:: Published insertion delay in ps (r10, unchanged in r13's func models)
+.. list-table:: Published insertion delay in ps (r16, func models)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -141,27 +138,27 @@ comes later (at SS, ``clk`` 379.1 to 460.1 ps).
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - SS, 0.63 V, 100 C
-     - 360.2
-     - 438.1
-     - 50.7
-     - 55.6
+     - 291.8
+     - 375.8
+     - 50.5
+     - 55.8
    * - TT, 0.70 V, 25 C
-     - 274.9
-     - 338.7
-     - 39.7
-     - 43.5
+     - 220.3
+     - 285.8
+     - 40.0
+     - 44.0
    * - FF, 0.77 V, 0 C
-     - 227.0
-     - 282.4
-     - 33.1
-     - 36.2
+     - 179.8
+     - 234.9
+     - 33.6
+     - 36.9
 
-The pin capacitance is 2.44 fF on ``clk`` and 4.63 fF on ``ring_clk`` at SS,
-and 2.90 fF and 5.08 fF at FF. The final stage of r10 measured ``clk`` at
-SS without derates at 241.5 to 258.9 ps at the eight tile clock pins, 401.4
-to 440.7 ps at the top's registers and 371.3 to 383.2 ps at the SRAM clock
-pins. The top's sign-off run of r10 measured a clock latency of 422.4 ps at
-SS.
+The pin capacitance is 9.88 fF on ``clk`` and 5.36 fF on ``ring_clk`` at SS,
+and 10.34 fF and 5.81 fF at FF. The final stage of r16 measured ``clk`` at
+SS without derates at 188.9 to 200.4 ps at the eight tile clock pins, 335.0
+to 388.6 ps at the top's registers and 320.3 to 332.1 ps at the SRAM clock
+pins, which the SRAM clock gates drive 29.1 to 40.9 ps ahead of the mean
+register (17.9 to 23.7 ps at FF).
 
 Resets
 ------
@@ -183,7 +180,7 @@ The stitched top has 20 chains. Each chain that passes through a tile
 continues through a share of the top's ``clk`` registers, so every ``clk``
 chain has the same number of shift cycles within one.
 
-.. list-table:: Scan chains as stitched (r10)
+.. list-table:: Scan chains as stitched (r16)
    :header-rows: 1
    :widths: 20 14 14 52
 
@@ -193,12 +190,12 @@ chain has the same number of shift cycles within one.
      - Contents
    * - ``scan_in[15:0]``
      - ``clk``
-     - 1,773
+     - 1,773 or 1,774
      - Chain k of tile t on bit 2t+k (1,501 flops), then 272 of the top's
-       registers. Chain 13 takes 273 and has 1,774 flops.
+       registers, or 273 on chains 1, 5, 6, 9, 10, 13 and 14
    * - ``scan_in[18:16]``
      - ``clk``
-     - 1,773
+     - 1,774, 1,773, 1,774
      - The rest of the top's ``clk`` registers
    * - ``scan_in[19]``
      - ``ring_clk``
@@ -206,15 +203,15 @@ chain has the same number of shift cycles within one.
      - The ring domain's registers
 
 The shift constraints run both clocks at 5 ns (200 MHz). The final stage of
-r10 met them with +338.8 ps of setup at SS and +5.0 ps of hold at FF, and
+r16 met them with +455.2 ps of setup at SS and +8.3 ps of hold at FF, and
 the scan shift of the final netlist (``make scan-shift-top``) passed on all
 20 chains. Each ``scan_out`` is driven through an AND with ``scan_en``, so it
 stays at 0 while ``scan_en`` is 0. The chains are stitched by location
-after the first global placement, and the order of the flops is that of the
-delivered netlist (r12, as r10). A later release may restitch the top's
-chains by clock-tree leaf, which keeps the lengths but changes the order.
-Take the chain order from the delivered netlist of the build that you
-receive.
+after the first global placement. After the clock tree is built, the top's
+part of each ``clk`` chain is ordered again, leaf by leaf of the clock tree,
+and the chain ends beside its scan output, so the order of the top's flops
+differs from release 1.0's. Take the chain order from the delivered netlist
+of the build that you receive.
 
 Power
 -----
@@ -223,7 +220,7 @@ The unit has one supply, VDD, and one ground, VSS, with no power domains or
 switches. Its supply pins are vertical M9 straps, 1.6 um wide, from y 2.151
 to 274.869, in pairs 8 um apart under each column of bumps:
 
-.. list-table:: Supply straps (r10)
+.. list-table:: Supply straps (r16, unchanged since r10)
    :header-rows: 1
    :widths: 10 10 14 66
 
@@ -260,12 +257,12 @@ VDD and 140 VSS points, which the power grid stage writes and
 figures below do not hold.
 
 The power report (``make power-report``, ``build/own/power_report/power.txt``)
-of run r11, made on the final netlists and extracted wires of r10 with the
+of run r16, made on the final netlists and extracted wires with the
 testbench's workload, gives this current in each rail. VSS returns the same
 current as VDD. The figures include the SRAMs and are therefore estimates
 (see `Known limits`_). No FF figure was made.
 
-.. list-table:: Current per rail (r11 on the r10 build)
+.. list-table:: Current per rail (r16)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -273,11 +270,11 @@ current as VDD. The figures include the SRAMs and are therefore estimates
      - Full load
      - Idle (clock running, no valid warp)
    * - TT, 0.70 V
-     - 252.49 mA
-     - 40.73 mA
+     - 246.63 mA
+     - 5.23 mA
    * - SS, 0.63 V
-     - 242.37 mA
-     - 51.86 mA
+     - 235.16 mA
+     - 11.35 mA
 
 The static IR drop within the unit must stay at or below 3% of the supply
 per rail, with 1.0% allotted to the tile and 2.0% to the top. The drops of
@@ -294,23 +291,23 @@ the drop in the package and in your grid above M9 is not included.
      - Limit
      - Run
    * - Tile
-     - 0.38%
-     - 0.46%
+     - 0.40%
+     - 0.53%
      - 1.0%
-     - r12
+     - r16
    * - Top
-     - 1.45%
-     - 1.30%
+     - 1.31%
+     - 1.21%
      - 2.0%
-     - r12
+     - r16
    * - Sum
-     - 1.83%
-     - 1.76%
+     - 1.71%
+     - 1.74%
      - 3%
      -
 
-The tile's drop is at the 16.645 mW of its own full-rate bench. The top's
-analysis draws 16.645 mW at each of the eight tiles and 8.27 to 8.29 mW at
+The tile's drop is at the 16.80 mW of its own full-rate bench. The top's
+analysis draws 16.80 mW at each of the eight tiles and 8.27 to 8.29 mW at
 each SRAM (estimates from its abstract), with the top's own cells at their
 power in the top's workload, fed at the bump feed points above.
 
@@ -351,10 +348,9 @@ The views contain the following, and you add the rest:
      - Your supply connection to the M9 straps
 
 A model's minimum period counts the derates but not the uncertainty. At SS
-it is 855.9 ps for ``clk`` in ``func``, against the 889 ps period, and
-960.4 ps in ``shift``, against 5 ns (r13). The insertion delays under
-`Clocks`_ come out of the models without derates, the same as in release
-1.0's models.
+it is 834.6 ps for ``clk`` in ``func``, against the 889 ps period, and
+834.6 ps in ``shift`` too, against 5 ns (r16). The insertion delays under
+`Clocks`_ come out of the models without derates.
 
 Two more targets give you figures of the delivered layout. ``make
 power-report`` writes the rail power and current above, by corner, window,
@@ -366,22 +362,30 @@ and end, in ``build/own/cell_breakdown``.
 Known limits
 ------------
 
-* The SRAM clocks are not gated when the unit is idle. The SRAMs take
-  25.238 mW idle against 25.355 mW at full load at TT (r11 power report on
-  the r10 build, estimates), most of the unit's 28.511 mW when idle.
 * The SRAM (``fakeram_256x128``) has an abstract model only, characterized
   at 0.7 V and 25 C. Its timing view serves every corner, with twice the
   derate of the cells, and its power is taken unchanged at SS. Every timing,
   power, current and IR figure that rests on it is an estimate. The SRAM
   cells in the GDS are empty, because the kit has no layout for them.
+* Each bank gates its SRAM's clock when the bank is idle. The idle saving
+  (the SRAMs take 1.031 mW idle against 25.350 mW at full load at
+  TT, r16) is the model's flat energy per clock edge, so it is an estimate
+  too. The gated SRAM clock still has an edge during every reset and after
+  every spill.
 * The top's sign-off and its Liberty views time each tile through the
   tile's Liberty model, the top's view of the tile, and not through its
   netlist. Timing flat across the hierarchy is the project's own check, ``make flat-timing-routed``, which
-  passed on r10 in ``func`` and ``shift`` at SS, TT and FF with a worst
-  setup slack of +1.2 ps (``func``, SS) and a worst hold slack of +3.2 ps
-  (FF). Those margins are smaller than the top's own, +8.6 ps and +5.4 ps.
+  passed on r16 in ``func`` and ``shift`` at SS, TT and FF with a worst
+  setup slack of +27.4 ps (``func``, SS) and a worst hold slack of
+  +8.0 ps (FF), against the top's own +41.3 ps and +8.2 ps.
 * The kit's extraction rules hold one corner, so the parasitics of every
   corner come from one extraction, and the SS power uses the TT wires.
+* The top's east-west wires cross the tiles on M6, in 21 stripes of 40
+  tracks that each tile leaves free. The tile was extracted with those
+  tracks filled by grounded M6, so a top wire there is counted as ground at
+  the tile's side. The top's clock tree also runs in the stripes (936 um of
+  it over the tiles in r16), at least 0.176 um from any tile wire, and its
+  coupling to the tiles' wires is seen by neither level's extraction.
 * Your routing on M8 between the unit's straps and on M9 between its pins
   passes over the unit's own M7 wiring, which the unit's extraction and
   timing views do not see. Leave a margin on those nets or keep your

@@ -205,9 +205,9 @@ north-to-south pipeline.
 Inside a tile the pipeline runs from north (operands) to south (results).
 Each level's link pins are on the west edge (in) and the east edge (out) at
 that level's height (``flow/rsu_tile.tcl`` gives the stretch of each group).
-The tile's abstract blocks every layer that it uses, so top-level signals
-cross a tile only on M7, which runs north to south, and cross an SRAM on M5
-to M7. A link that has to pass a column goes around it through the middle
+The tile's abstract blocks every layer that it uses but for the M6 stripes
+described below, so top-level signals cross a tile on M7, which runs north
+to south, or east to west in a stripe, and cross an SRAM on M5 to M7. A link that has to pass a column goes around it through the middle
 channel or the nearer band.
 
 Top routing over the tiles (release 1.1)
@@ -249,7 +249,7 @@ tile keeps about 1 um of M6 on each side of every pair.
    * - Left to the tile
      - about 740 tracks outside the straps (with their wide-metal spacing)
        and the stripes, against the 3,078 um of M6 wire that the tile
-       routed in r12 (about 80 tracks across its 39 um width); 1,798 um
+       routed in r12 (about 80 tracks across its 39 um width); 1,796 um
        in r15, none of it in a stripe
    * - Top's east-west M6 tracks across a row of tiles
      - 777, against about 250 nets in the middle channel
@@ -270,8 +270,13 @@ outline stays as it is. The middle channel keeps about 330 tracks for its 250 wi
 the stripes take the east-west nets that detoured through it. The top's M7
 straps (10.8 um pitch) still land on the tile's M6 pins, and their vias sit
 on the straps, outside the stripes. The top's clock tree is not kept out
-of the stripes: 936 um of clock wire crosses the tiles on M6 in run r15,
-each at least 0.176 um from a tile wire.
+of the stripes: 936 um of clock wire crosses the tiles on M6 in run r15
+(the layout of release 1.1), each at least 0.176 um from a tile wire.
+Routing the clock on M4 and M5 alone from the built tree took most of it
+off the tiles at global route, but the trunks then went round the tiles,
+which spread the tile clock pins over 152.5 ps against 17.0 ps and left
+setup at SS 86.2 ps short after repair (run r16's experiment). Keeping the
+clock out of the stripes needs a tree built for that layer limit.
 
 Neither level's extraction sees the other's wires. With the empty track at
 each stripe edge, a top M6 wire couples to the tile's nearest M6 wire at
