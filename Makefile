@@ -67,6 +67,9 @@ ci:
 -include scripts/own_checks.mk
 -include scripts/power_report.mk
 
+# Engineering change after release 1.1 (eco/)
+-include eco/eco.mk
+
 # Full build of both levels to GDS, their sign-off and the project's own checks, outside CI
 .PHONY: signoff
 signoff:
