@@ -587,6 +587,175 @@ limited to 32% of all cells. At the tile placement (``make place-tile``)
 the tile had 36.4% LVT, 52.9% RVT and 10.7% SLVT cells, and the top had 2.4%
 SLVT after its first synthesis (``make synth-top``).
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later logic fix can
+be made in the metal layers alone. They are patched into release 1.1's
+routed databases by each level's ECO stage, which calls
+``flow/eco/spares.tcl``: no existing cell moves, fill cells give way where
+a spare needs their sites, and only the new tie nets are routed.
+
+The spares stand in clusters of the same mix at both levels, all LVT, the
+base flavour, because a fix usually lands on a path that needs speed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - Inversion, and the select of the mux
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - Drive for a long fix, or a delay
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Gating
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - Gating
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - A term added to an enable or a select
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - Parity, compare, a bit inverted on a condition
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - Two-input mux, with an inverter on its select
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - Register
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Holds every input of the cluster low
+
+The kit has no two-input mux, so the AO22 with one of the cluster's
+inverters serves as one. The flop is the plain ``DFFHQNx1`` and not a scan
+flop, because the scan stitch and the top's chain scripts take every
+``SDFH`` for a chain flop. A spare flop that a fix uses is therefore not
+scanned unless that fix also stitches it.
+
+One tie cell per cluster holds all 25 inputs of the cluster low, the
+flop's clock and data included, so a spare flop never switches and is no
+sink of the clock tree. Outputs are left open. A fix takes a spare by
+cutting the tie net at the pins that it needs, which is a metal edit. The
+tie net is short, because the cluster lies within a few microns, and the
+tie cell has no load limit in Liberty. Every spare, tie cell and tie net is
+dont_touch, so that repair leaves them alone. Names start with ``spare_``,
+followed by the cluster's number and the cell's kind (``spare_3_nand2_1``,
+tie cell ``spare_3_tielo_0``, tie net ``spare_3_low``). Sign-off's frozen
+check of the tile excepts that prefix, and the spare list in each hand-off
+(``spares.csv``, name, cell and placement in um) is read from the final DEF
+by it.
+
+Each level gives the script its regions and a pitch. Each region is cut
+into equal cells of about the pitch, with a cluster at the centre of each.
+Every existing cell is locked, and each spare takes the free sites nearest
+its grid point, the widest first, where fill cells are removed. Within 6 um
+of the grid point it takes a spot clear of the M1 and M2 wires, so that the
+router reaches the new pins without moving a wire that is already there.
+The gaps left beside the spares are filled again before the tie nets are
+routed.
+
+A fix that uses a spare usually runs a wire from the logic beside a
+register to the cluster and back, twice the distance between them. At SS an
+x1 LVT cell adds about 5 ps per fF of load and a wire about 0.17 fF/um, so
+each micron between register and cluster costs about 1.8 ps. In the tile, a
+reach of 25 um costs about 45 ps, which 5,959 of the 6,291 setup endpoints
+(95%) have at SS in release 1.2's layout (``make eco-tile``). A fix on a
+path with less slack can use the cluster's buffer or a second spare. At the
+top, the free rows lie in the bands, the bank gaps and the channels, and a
+reach of about 50 um to a grid point keeps the clusters near 1% of the
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 12 16 15 15
+
+   * - Level
+     - Regions
+     - Pitch (um)
+     - Clusters
+     - Cells
+     - Reach (limit)
+     - Reach (found)
+   * - tile
+     - The core, 1.080 to 37.908 by 1.080 to 118.800 um
+     - 18.4 x 14.7
+     - 2 x 8
+     - 208 (192 spares, 16 ties), 1.02% of 20,451
+     - 25 um
+     - 20.06 um
+   * - top
+     - The six strips and two bands below
+     - 30 x 50 and 60 x 20
+     - 42
+     - 546 (504 spares, 42 ties), 1.09% of 49,966
+     - 56 um
+     - 49.6 um to a grid point (estimate)
+
+The reach is the Manhattan distance from the centre of a register to the
+farthest cell of the nearest cluster. In the tile every place of the core
+lies within 16.56 um of a grid point and the cells of a cluster within
+5.93 um of it, and the tile's reach was measured on release 1.2's layout
+(``make eco-tile``). The top's reach is an estimate from release 1.1's
+register placement and the grid points alone, and the limit of 56 um adds
+the 6 um within which a cluster's cells are placed.
+
+The top's regions follow its floorplan, with the bank gaps and the east
+band that the change names, and the west, north and south bands, without
+which the registers of the west band and of the bands between two columns
+lie over 60 um from a cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 20 10
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Points
+   * - West band
+     - 2.160 to 33.696
+     - 12.960 to 262.440
+     - 1 x 5
+   * - Bank gap of column c (c from 0 to 3)
+     - 72.684 + 78.192c to 83.484 + 78.192c
+     - 12.960 to 262.440
+     - 1 x 5 each
+   * - East band, beside banks 6 and 7
+     - 334.780 to 365.580
+     - 12.960 to 262.440
+     - 1 x 5
+   * - South band
+     - 2.160 to 365.580
+     - 2.160 to 12.960
+     - 6 x 1
+   * - North band
+     - 2.160 to 365.580
+     - 262.440 to 274.860
+     - 6 x 1
+
+The strips take the pitch of 30 x 50 um and the bands that of 60 x 20 um,
+in two calls of the script, which numbers the clusters of the second call
+on from the first.
+
+``make eco-tile-check`` holds the tile's change to what it must keep. It
+compares the outline, the rows, the pins and the M6 stripe blockages of
+the patched DEF with release 1.1's, and both abstracts, byte for byte. It
+fails if an existing cell moved, changed or went (fill aside), if an
+existing net gained or lost a pin or changed its wires, or if a spare is
+not dont_touch in the database, drives a net, has an input off its
+cluster's tie net, or lies beyond the reach. It fails as it must on a
+patched DEF with one register moved by a site, on one with a spare's output
+wired to a tie net, and on flags with one spare that is not dont_touch
+(``make eco-tile-check-bad``).
+
 Reference
 ---------
 
