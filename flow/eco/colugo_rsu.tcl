@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/back_end.tcl
 source flow/eco/patch.tcl
+source flow/eco/spares.tcl
 read_corner_libraries
 read_db $::env(FLOW_START)
 set_layers
@@ -37,6 +38,19 @@ if {![info exists ::env(FLOW_ROUTED_REPAIR)] || $::env(FLOW_ROUTED_REPAIR) eq ""
 source $::env(FLOW_ROUTED_REPAIR)
 begin_routed_edits
 
+# Add spare clusters in the west band, the four bank gaps and the east band beside banks 6 and 7, and in the
+# south and north bands, in the rows that the floorplan leaves free there
+set strips {
+    {2.160 12.960 33.696 262.440}
+    {72.684 12.960 83.484 262.440} {150.876 12.960 161.676 262.440}
+    {229.068 12.960 239.868 262.440} {307.260 12.960 318.060 262.440}
+    {334.780 12.960 365.580 262.440}
+}
+set bands {{2.160 2.160 365.580 12.960} {2.160 262.440 365.580 274.860}}
+set spares [add_spares spare_ {30 50} $strips $spare_mix]
+incr spares [add_spares spare_ {60 20} $bands $spare_mix]
+puts "eco: $spares spare and tie cells added"
+
 # Apply the functional patch and sweep the gates that lost their loads
 source $::env(FLOW_ECO_PATCH)
 set swept [eco_sweep]
@@ -53,10 +67,12 @@ foreach name $swept {
 }
 close $report
 
-# Lock every start cell, so that only the new cells are placed
+# Lock every start cell and spare, so that only the patch's cells are placed; fillers give way
+set patch_cells [lmap inst $::eco_added_cells { $inst getName }]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {[$inst getName] ni $patch_cells} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -98,23 +98,29 @@ proc eco_sweep {} {
     return $removed
 }
 
-# Put each new cell at the middle of the pins that it connects to, for the legalizer to start from
+# Put each new cell at the middle of the placed pins that it drives, or of all the pins that it connects to
+# where it drives none, for the legalizer to start from. A gate in front of a register then starts beside it.
 proc eco_seed_locations {cells} {
     foreach inst $cells {
         set xs {}
         set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                set owner [$other getInst]
-                if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE"} continue
-                lassign [$other getAvgXY] ok x y
-                if {$ok} {
-                    lappend xs $x
-                    lappend ys $y
+        foreach wanted {loads all} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {$wanted eq "loads" && ![$iterm isOutputSignal]} continue
+                foreach other [$net getITerms] {
+                    set owner [$other getInst]
+                    if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE"} continue
+                    if {$wanted eq "loads" && [$other isOutputSignal]} continue
+                    lassign [$other getAvgXY] ok x y
+                    if {$ok} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
                 }
             }
+            if {[llength $xs] > 0} break
         }
         if {[llength $xs] == 0} {
             error "eco: [$inst getName] has no placed neighbour to start from"

@@ -40,7 +40,7 @@ ECO_TOP_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_
 
 $(ECO_TOP_FLOW)/13_eco.key: $(ECO_TOP_START) $(ECO_TOP_FLOW)/patch.tcl FORCE
 	@STAMP_WORDS="$(TOP_HOLD_SETTING)" $(STAMP) $@ $(ECO_TOP_START) $(ECO_TOP_FLOW)/patch.tcl flow/eco/colugo_rsu.tcl \
-	    flow/eco/patch.tcl $(ECO_TOP_COMMON)
+	    flow/eco/patch.tcl flow/eco/spares.tcl $(ECO_TOP_COMMON)
 
 $(ECO_TOP_FLOW)/13_eco.odb: $(ECO_TOP_FLOW)/13_eco.key
 	@echo "== colugo_rsu: ECO"
