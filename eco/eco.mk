@@ -10,15 +10,19 @@ ECO_RTL_DIR = $(ECO_BUILD)/src/rtl
 ECO_TOP_SOURCES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_SOURCES))
 ECO_TILE_SOURCES = $(TILE_SOURCES)
 
-# Patch a copy of the RTL
+# Patch a copy of the RTL and of the tests that the change touches
+ECO_TEST_DIRS = tests/unit/spad
+ECO_TEST_FILES = $(foreach folder,$(ECO_TEST_DIRS),$(wildcard $(folder)/*))
+
 $(ECO_BUILD)/src.key: FORCE
-	@$(STAMP) $@ $(TOP_SOURCES) $(ECO_PATCHES)
+	@$(STAMP) $@ $(TOP_SOURCES) $(ECO_TEST_FILES) $(ECO_PATCHES)
 
 $(ECO_RTL_DIR)/.patched: $(ECO_BUILD)/src.key
-	@echo "== eco: patch the RTL"
+	@echo "== eco: patch the RTL and tests"
 	@rm -rf $(ECO_BUILD)/src
 	@mkdir -p $(ECO_BUILD)/src
 	@cp -r rtl $(ECO_BUILD)/src/
+	@for folder in $(ECO_TEST_DIRS); do mkdir -p $(ECO_BUILD)/src/$$folder; cp $$folder/* $(ECO_BUILD)/src/$$folder/; done
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco: $$patch"; \
 	    patch -p1 -s -d $(ECO_BUILD)/src < $$patch || exit 1; \
@@ -39,3 +43,4 @@ eco-synth-top: $(ECO_TOP_SYNTH)/synth/synth.v
 
 -include flow/eco/tile.mk
 -include flow/eco/top.mk
+-include scripts/eco_checks.mk

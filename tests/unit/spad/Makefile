@@ -163,5 +163,167 @@ checks: $(CASES) $(WORKLOAD_BAD) $(PIN_WORKLOAD_BAD)
 	if [ -n "$$failed" ]; then echo "checks: FAILED for:$$failed"; exit 1; fi; \
 	echo "checks: passed, $(words $(NEGATIVE)) of $(words $(NEGATIVE)) bad inputs caught"
 
+# SRAM clocks under MODE.clock_gate_force, on the patched copy of the RTL that make eco-rtl writes
+ECO_RTL_DIR ?= $(ROOT)/build/eco/src/rtl
+ECO_BUILD ?= $(ROOT)/build/spad_eco
+
+# Sources of an RTL folder, package first, and none for a missing folder: $(call rtl_files,FOLDER)
+rtl_files = $(filter %/rsu_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %/rsu_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+
+FORCE_FILES := $(MODELS) spad_force_check.sv $(ROOT)/tb/colugo_rsu_tb.sv tb_spad_force.sv
+FORCE_SOURCES := $(FORCE_FILES) $(BENCH)
+FORCE_PATCHED := $(ECO_BUILD)/obj_force/Vtb_spad_force
+FORCE_MISSING := $(ECO_BUILD)/obj_force_missing/Vtb_spad_force
+FORCE_CE := $(ECO_BUILD)/obj_force_ce/Vtb_spad_force
+CE_RTL_DIR := $(ECO_BUILD)/bad_ce/rtl
+
+# Set and clear the bit four times in the workload's idle window, twice in the workload's chained phases
+# (A to B, C to D), and twice in the stalled mixed and chains sets, once across the core reset between them
+FORCE_RUNS := idle workload stalls
+FORCE_ARGS_idle := +test=workload +force_idle=4 +force_min_forced_idle=600 +force_min_quiet_after_clear=1000
+FORCE_ARGS_workload := +test=workload +force_at=workload:600/workload:1400/workload:1700/workload:1900 \
+                       +force_min_quiet_after_clear=$(IDLE_WINDOW_CYCLES)
+FORCE_ARGS_stalls := +test=stalls +seed=1 +force_at=mixed:80/mixed:220/mixed:380/chains:120
+
+.PHONY: force force-bad-missing force-bad-ce force-pins force-pins-bad eco eco-all eco-rtl-present \
+        eco-checkers-present clean-eco
+
+# Stop with a clear message where the patched RTL has not been made
+eco-rtl-present:
+	@test -f $(ECO_RTL_DIR)/rsu_spad_bank.sv || \
+	  { echo "eco: $(ECO_RTL_DIR) is missing, run 'make eco-rtl' in $(ROOT) first"; exit 1; }
+	@grep -q clock_gate_force $(ECO_RTL_DIR)/rsu_spad_bank.sv || \
+	  { echo "eco: $(ECO_RTL_DIR) holds an unpatched bank, run 'make eco-rtl' in $(ROOT) again"; exit 1; }
+
+# Build the force bench on an RTL folder: $(call build_force,FOLDER,BINARY)
+define build_force
+	@echo "build: tb_spad_force on $(1)"
+	@mkdir -p $(dir $(2))
+	@$(VERILATE) -Mdir $(dir $(2)) --top-module tb_spad_force -I$(ROOT)/tb $(call rtl_files,$(1)) $(FORCE_FILES) \
+	  -o $(notdir $(2)) > $(dir $(2))build.log 2>&1 || { tail -20 $(dir $(2))build.log; exit 1; }
+endef
+
+$(FORCE_PATCHED): $(call rtl_files,$(ECO_RTL_DIR)) $(FORCE_SOURCES) | eco-rtl-present
+	$(call build_force,$(ECO_RTL_DIR),$@)
+
+# Wrong build without the force term, which is release 1.1's RTL
+$(FORCE_MISSING): $(call rtl_files,$(ROOT)/rtl) $(FORCE_SOURCES)
+	$(call build_force,$(ROOT)/rtl,$@)
+
+# Wrong build whose sram_enable also takes the force, made from a copy of the patched RTL
+$(CE_RTL_DIR)/.made: $(call rtl_files,$(ECO_RTL_DIR)) | eco-rtl-present
+	@rm -rf $(CE_RTL_DIR)
+	@mkdir -p $(CE_RTL_DIR)
+	@cp $(ECO_RTL_DIR)/*.sv $(CE_RTL_DIR)/
+	@sed -i 's/^\( *assign sram_enable = .*\);/\1 || clock_gate_force;/' $(CE_RTL_DIR)/rsu_spad_bank.sv
+	@grep -q 'assign sram_enable = .* || clock_gate_force;' $(CE_RTL_DIR)/rsu_spad_bank.sv || \
+	  { echo "force-bad-ce: the sram_enable assignment was not found in rsu_spad_bank.sv"; exit 1; }
+	@echo "force-bad-ce: $$(grep 'assign sram_enable' $(CE_RTL_DIR)/rsu_spad_bank.sv | sed 's/^ *//')"
+	@touch $@
+
+$(FORCE_CE): $(CE_RTL_DIR)/.made $(FORCE_SOURCES)
+	$(call build_force,$(CE_RTL_DIR),$@)
+
+# Every run on a binary, each with its verdict: $(call force_runs,BINARY,EXPECT,TARGET)
+force_runs = failed=""; \
+	$(foreach run,$(FORCE_RUNS),ROOT=$(ROOT) ./force_run.sh $(2) $(1) $(ECO_BUILD)/$(3)_$(run).log \
+	  $(FORCE_ARGS_$(run)) +period_ns=$(PERIOD_NS) || failed="$$failed $(run)";) \
+	if [ -n "$$failed" ]; then echo "$(3): FAILED for:$$failed"; exit 1; fi; \
+	echo "$(3): passed, $(words $(FORCE_RUNS)) runs"
+
+force: eco-rtl-present $(FORCE_PATCHED)
+	@$(call force_runs,$(FORCE_PATCHED),pass,force)
+
+force-bad-missing: $(FORCE_MISSING)
+	@$(call force_runs,$(FORCE_MISSING),sram_clock_forced,force-bad-missing)
+
+force-bad-ce: eco-rtl-present $(FORCE_CE)
+	@$(call force_runs,$(FORCE_CE),sram_no_added_access,force-bad-ce)
+
+# The tests of all on the patched RTL, with the idle checks from the patched copy of this folder
+ECO_SPAD_DIR ?= $(abspath $(ECO_RTL_DIR)/../tests/unit/spad)
+ECO_CHECKERS = $(addprefix $(ECO_SPAD_DIR)/,$(CHECKERS))
+ECO_PIN_CHECKERS = $(addprefix $(ECO_SPAD_DIR)/,$(PIN_CHECKERS))
+ECO_SETTINGS = RTL_DIR=$(ECO_RTL_DIR) CHECKERS="$(ECO_CHECKERS)" PIN_CHECKERS="$(ECO_PIN_CHECKERS)"
+
+# Stop where the patched checkers are missing, unpatched, or older than a patch or a checker here
+eco-checkers-present: eco-rtl-present
+	@test -f $(ECO_SPAD_DIR)/spad_pin_idle_check.sv || \
+	  { echo "eco: $(ECO_SPAD_DIR) is missing, run 'make eco-rtl' in $(ROOT) first"; exit 1; }
+	@grep -q ring_in_valid $(ECO_SPAD_DIR)/spad_pin_idle_check.sv && grep -q mode_force $(ECO_SPAD_DIR)/spad_idle_check.sv || \
+	  { echo "eco: $(ECO_SPAD_DIR) holds the unpatched idle checks, run 'make eco-rtl' in $(ROOT) again"; exit 1; }
+	@newer="$$(find $(ROOT)/eco -name '*.patch' -newer $(ECO_RTL_DIR)/.patched) $$(find $(CHECKERS) $(PIN_CHECKERS) -newer $(ECO_RTL_DIR)/.patched)"; \
+	if [ -n "$${newer// /}" ]; then echo "eco: $$newer changed after $(ECO_SPAD_DIR) was made, run 'make eco-rtl' in $(ROOT) again"; exit 1; fi
+
+eco-all: eco-checkers-present
+	@failed=""; \
+	for target in cases workload bench pins checks; do \
+	  echo "spad eco-all: $$target"; \
+	  $(MAKE) --no-print-directory $$target $(ECO_SETTINGS) BUILD=$(ECO_BUILD)/eco_all || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spad eco-all: FAILED:$$failed"; exit 1; fi; \
+	echo "spad eco-all: PASSED (cases, workload, bench, pins, checks on the patched RTL and checks)"
+
+# Both idle checks in one bench, their force windows compared in every cycle with the force that the SRAM
+# gates take, and bad inputs that add an SRAM edge next to a window or hold a gate open from inside one
+FORCE_PINS := $(ECO_BUILD)/obj_force_pins/Vtb_spad_force_pins
+FORCE_PINS_BAD := edge_before_window edge_after_window enable_stuck_in_window
+FORCE_PINS_BAD_RUN := +test=ring
+
+$(FORCE_PINS): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_CHECKERS) $(ECO_PIN_CHECKERS) $(BENCH) tb_spad_force_pins.sv \
+               | eco-checkers-present
+	@echo "build: tb_spad_force_pins on $(ECO_RTL_DIR)"
+	@mkdir -p $(dir $@)
+	@$(VERILATE) -Mdir $(dir $@) --top-module tb_spad_force_pins -I$(ROOT)/tb $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) \
+	  $(ECO_CHECKERS) $(ECO_PIN_CHECKERS) $(ROOT)/tb/colugo_rsu_tb.sv tb_spad_force_pins.sv -o $(notdir $@) \
+	  > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+force-pins: eco-checkers-present $(FORCE_PINS)
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run//+/}; name=$${name//=/_}; name=$${name//,/_}; log=$(ECO_BUILD)/force_pins_$$name.log; \
+	  (cd $(ROOT) && $(FORCE_PINS) $${run//,/ } +period_ns=$(PERIOD_NS) +spad_idle_report) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "force-pins: $${run//,/ }: $${verdict:-no verdict}, status $$status, $$(sed -n 's/^force windows: //p' $$log)"; \
+	  grep -m1 '%Error' $$log; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error' $$log || \
+	     ! grep -q '^force windows: .* 0 idle check and 0 pin check mismatches' $$log; then failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "force-pins: FAILED for:$$failed"; exit 1; fi; \
+	echo "force-pins: passed, $(words $(BENCH_RUNS)) runs"
+
+# Each bad input must make both idle checks fire, so the error limit is raised to let the second one report
+force-pins-bad: eco-checkers-present $(FORCE_PINS)
+	@failed=""; \
+	for bad in $(FORCE_PINS_BAD); do \
+	  log=$(ECO_BUILD)/force_pins_bad_$$bad.log; \
+	  (cd $(ROOT) && $(FORCE_PINS) +bad=$$bad $(FORCE_PINS_BAD_RUN) +period_ns=$(PERIOD_NS) +verilator+error+limit+10) > $$log 2>&1; \
+	  echo "force-pins-bad: $$bad with $(FORCE_PINS_BAD_RUN)"; \
+	  awk '/MODE.clock_gate_force/ { write = $$0 } /Assertion failed/ { print write; print; exit }' $$log; \
+	  for label in u_spad_idle.sram_idle_quiet u_spad_pin_idle.sram_idle_quiet; do \
+	    if grep 'Assertion failed' $$log | grep -q "\.$$label:"; then \
+	      echo "force-pins-bad: $$bad fired $$label"; \
+	    else \
+	      echo "force-pins-bad: $$bad did not fire $$label (log $$log)"; failed="$$failed $$bad"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "force-pins-bad: FAILED for:$$failed"; exit 1; fi; \
+	echo "force-pins-bad: passed, $(words $(FORCE_PINS_BAD)) of $(words $(FORCE_PINS_BAD)) bad inputs caught by both idle checks"
+
+# The force runs and their wrong builds, then the tests of all and the force windows with their bad inputs,
+# all on the patched RTL
+eco: eco-checkers-present
+	@failed=""; \
+	for target in force force-bad-missing force-bad-ce eco-all force-pins force-pins-bad; do \
+	  echo "spad eco: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spad eco: FAILED:$$failed"; exit 1; fi; \
+	echo "spad eco: PASSED (force, force-bad-missing, force-bad-ce, eco-all, force-pins, force-pins-bad)"
+
+clean-eco:
+	rm -rf $(ECO_BUILD)
+
 clean:
 	rm -rf $(BUILD)
