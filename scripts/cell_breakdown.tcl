@@ -21,6 +21,8 @@ proc purpose {inst} {
         return physical
     }
     switch -regexp -- $name {
+        {^spare_} { return spares }
+        {^eco_[0-9]} { return "engineering change" }
         {^hold[0-9]} { return "hold buffers" }
         {^port_delay_} { return "input port delays" }
         {^(clkbuf|clkload|clkinv|cts|delaybuf|split_clk)} { return "clock tree" }

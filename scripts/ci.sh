@@ -77,6 +77,14 @@ check xprop-tile-stitched make xprop-tile-stitched
 # SRAM clock gates: access and idle checks with their directed cases and bad enables
 check spad-gates make -C tests/unit/spad all
 
+# Engineering change of release 1.2: the patched RTL, its function sign-off, its SRAM clock gates under the
+# force, and its four-state reset
+check eco-rtl make eco-rtl
+check signoff-eco-function signoff_run "$LOGS/signoff-eco-function.out" signoff/eco/colugo_rsu.toml \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-eco-function
+check spad-gates-eco make -C tests/unit/spad eco JOBS=2
+check xprop-eco make xprop-eco
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

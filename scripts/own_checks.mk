@@ -169,12 +169,13 @@ power-ratio-bad: $(OWN_CELL_MODEL_FILE)
 	echo "power-ratio-bad: the check fails as it must"
 
 # Cells of the placed and routed layouts by purpose, with the hold buffers by where their chains run
-BREAKDOWN_DIR = $(OWN_BUILD)/cell_breakdown
+BREAKDOWN_DIR ?= $(OWN_BUILD)/cell_breakdown
+BREAKDOWN_DATABASES ?= top_placed:$(TOP_BUILD)/6_detail_place.odb top_routed:$(TOP_BUILD)/12_final.odb \
+    tile_routed:$(TILE_BUILD)/11_final.odb
 .PHONY: cell-breakdown
 cell-breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
-	@for pair in top_placed:$(TOP_BUILD)/6_detail_place.odb top_routed:$(TOP_BUILD)/12_final.odb \
-	    tile_routed:$(TILE_BUILD)/11_final.odb; do \
+	@for pair in $(BREAKDOWN_DATABASES); do \
 	    name=$${pair%%:*}; database=$${pair#*:}; \
 	    BREAKDOWN_DB=$$database BREAKDOWN_REPORT=$(BREAKDOWN_DIR)/$$name.txt \
 	        $(OWN_LAYOUT_SESSION) scripts/cell_breakdown.tcl > $(BREAKDOWN_DIR)/$$name.log 2>&1 || \
