@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
         incr start_fillers
         continue
     }
-    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 puts "eco: [dict size $start_places] cells and $start_fillers fillers at the start"
 
@@ -105,8 +105,9 @@ if {$markers > 0} {
     error "eco: $markers markers left, see $reports/eco_check.rpt"
 }
 
-# Check that no start cell moved; fillers may have made room
+# Check that no start cell moved, and count those that repair resized; fillers may have made room
 set moved 0
+set resized 0
 foreach {name place} $start_places {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -120,6 +121,10 @@ foreach {name place} $start_places {
         puts "eco: start cell $name moved from [lrange $place 0 2] to [$inst getLocation] [$inst getOrient]"
         incr moved
     }
+    if {[[$inst getMaster] getName] ne [lindex $place 3]} {
+        puts "eco: start cell $name resized from [lindex $place 3] to [[$inst getMaster] getName]"
+        incr resized
+    }
 }
 set fillers 0
 foreach inst [$block getInsts] {
@@ -127,7 +132,7 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
-puts "eco: $moved start cells moved or lost; fillers $start_fillers at the start, $fillers now"
+puts "eco: $moved start cells moved or lost, $resized resized; fillers $start_fillers at the start, $fillers now"
 if {$moved > 0} {
     error "eco: start cells moved"
 }

@@ -3,6 +3,7 @@
 ECO_TOP_FLOW = $(ECO_BUILD)/flow/colugo_rsu
 ECO_TOP_HANDOFF = $(ECO_BUILD)/colugo_rsu
 ECO_TOP_START = $(TOP_BUILD)/12_final.odb
+ECO_TOP_START_MD5 = 3be817047839a85790a884be15125a5b
 
 # The changed tile's hand-off, which the top's ECO reads as the top's back end reads the release's
 ECO_TILE_HANDOFF ?= $(ECO_BUILD)/rsu_tile
@@ -39,6 +40,8 @@ ECO_TOP_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(TOP_
     flow/colugo_rsu.tcl $(FLOW_COMMON) $(SDC_FUNC_colugo_rsu)
 
 $(ECO_TOP_FLOW)/13_eco.key: $(ECO_TOP_START) $(ECO_TOP_FLOW)/patch.tcl FORCE
+	@echo "$(ECO_TOP_START_MD5)  $(TOP_HANDOFF)/final.def" | md5sum --quiet -c - 2>/dev/null \
+	    || { echo "eco: $(TOP_HANDOFF)/final.def is not release 1.1's routed top (MD5 $(ECO_TOP_START_MD5))"; exit 1; }
 	@STAMP_WORDS="$(TOP_HOLD_SETTING)" $(STAMP) $@ $(ECO_TOP_START) $(ECO_TOP_FLOW)/patch.tcl flow/eco/colugo_rsu.tcl \
 	    flow/eco/patch.tcl flow/eco/spares.tcl $(ECO_TOP_COMMON)
 
@@ -130,8 +133,14 @@ $(ECO_TOP_HANDOFF)/model.func.sdc $(ECO_TOP_HANDOFF)/model.shift.sdc:
 ECO_TOP_VIEW_FILES = $(ECO_TOP_VIEWS)/colugo_rsu.lef $(ECO_TOP_ACCESS)/colugo_rsu.lef $(ECO_TOP_VIEWS)/colugo_rsu.func.sdc \
     $(ECO_TOP_VIEWS)/colugo_rsu.shift.sdc $(foreach mode,func shift,$(foreach corner,SS TT FF,$(ECO_TOP_VIEWS)/colugo_rsu.$(mode).$(corner).lib))
 
+# Slack of the change's paths: the force bit to the SRAM enables and to the tiles, the operand pins to the enables
+$(ECO_TOP_HANDOFF)/reports/eco_paths.txt: $(ECO_TOP_FINAL)/12_final.odb $(ECO_TOP_HANDOFF)/colugo_rsu.spef flow/eco/report_paths.tcl
+	@echo "== colugo_rsu: ECO paths"
+	@$(ECO_TOP_FINAL_ENV) $(call layout_stage,flow/eco/report_paths.tcl,$(ECO_TOP_HANDOFF)/eco_paths.log)
+	@cat $@
+
 .PHONY: eco-top-patch eco-top-stage eco-top-layout eco-top
 eco-top-patch: $(ECO_TOP_FLOW)/patch.tcl
 eco-top-stage: $(ECO_TOP_FLOW)/13_eco.odb
 eco-top-layout: $(ECO_TOP_HANDOFF)/final.def $(ECO_TOP_HANDOFF)/final.gds $(ECO_TOP_HANDOFF)/reports/top_routed.png
-eco-top: eco-top-layout $(ECO_TOP_VIEW_FILES)
+eco-top: eco-top-layout $(ECO_TOP_VIEW_FILES) $(ECO_TOP_HANDOFF)/reports/eco_paths.txt
