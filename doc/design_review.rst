@@ -358,3 +358,142 @@ the registered enable at the gate, long stalls and a reset in the middle,
 scan with the gates forced on, and the four-state reset of the gate's
 latch.
 
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 is an engineering change on release 1.1's layout. Its reasons
+are rows 26 to 28, and the plan's sections on the change and on spare cells
+were reviewed against the requirements and the plan with the kit's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - ``MODE.clock_gate_force`` reaches every clock gate but the eight
+       SRAM gates of release 1.1. An SRAM enable that misses one access
+       term gives a later pass a stale partial, and setting the force from
+       the ring does not cure it, because the SRAM still sees no edge in
+       that cycle.
+     - High
+     - The synchronized force bit enters each bank's registered next
+       enable, so that with the bit set every SRAM sees an edge in every
+       cycle. ``ce_in`` keeps the access terms alone, so no access is
+       added (eco/sram_clock_force.patch).
+     - ``tests/unit/spad`` ``make eco`` (in CI): with the force set every
+       SRAM clock rises in every cycle and ``ce_in`` rises only for an
+       access, set and cleared by ring writes in the idle window and in
+       the chained workload with every result equal to the model's; seen
+       failing with the force term left out and with the force driving
+       ``ce_in``
+   * - 27
+     - Neither level holds spare cells, so a one-gate fix found after the
+       base layers are fixed needs new placement.
+     - Low
+     - Spare clusters at both levels (plan, Spare cells): 208 cells in the
+       tile, 546 at the top, each about 1% of the level's cells, in free
+       sites of release 1.1's layouts.
+     - ``make eco-tile-check`` and its bad cases; the frozen check of both
+       levels' sign-off for release 1.2
+   * - 28
+     - The mutant draws stand at their bars: at the top 26 of 30 by the
+       locked bench (two FP32 format compares, a tile stage gate's test
+       enable inverted, bank 0's SRAM gate test enable inverted), in the
+       tile's control draw 14 of 20 (stages clocked in a cycle with no
+       beat).
+     - Low
+     - Better tests beside the locked bench, which sign-off runs as extra
+       benches, or a written proof that a survivor is equivalent.
+     - ``tests/mutants`` and the extra benches of ``signoff/eco/``
+   * - 29
+     - The change's only effect is an extra SRAM edge with ``ce_in`` at 0,
+       which no result shows, so a build that drops the force term passes
+       every test of release 1.1. The release 1.1 idle assertion also fires
+       in any run that sets the force while the unit is idle.
+     - Medium
+     - Directed force tests beside the locked bench, and the idle checks
+       made aware of the force window by a test patch in ``eco/``
+       (``eco/spad_idle_force.patch``), applied to a copy.
+     - ``make -C tests/unit/spad eco`` and ``eco-all`` on the patched RTL
+       (in CI); the force tests fail on release 1.1's RTL and on ``ce_in``
+       taking the force
+   * - 30
+     - The OR2 in front of each enable register sits on the access terms'
+       paths too, among them the path from the operand pins through the
+       accept term, and each tap loads a locked buffer of the force tree,
+       which also drives a tile's ``clock_gate_force`` pin.
+     - Medium
+     - Each OR2 starts beside its register, and the slack of the change's
+       paths is reported after the final stage
+       (``reports/eco_paths.txt``).
+     - ``make eco-top``: operand pins to the enables +30.3 ps setup at SS
+       (release 1.1 +57.0 ps), +82.9 ps hold at FF; force to the tiles'
+       force pins +87.6 ps setup (+123.5 ps), +100.5 ps hold; force to the
+       enables +378.8 ps setup, +53.5 ps hold
+   * - 31
+     - The specification gives the SRAM enable without the force, an edge
+       "at no other time" and the force from the third edge in working
+       cycles only.
+     - Low
+     - The specification gives the release 1.2 enable, the edge in every
+       cycle while the force is set, stalled or not, from the fourth edge
+       (the fifth after metastability).
+     - ``doc/interface.rst``
+   * - 32
+     - The spare flop has no scan input, and one cluster cannot build a
+       scanned register with a load enable and a reset (two AO22 and three
+       inverters).
+     - Low
+     - None in release 1.2. The chain scripts and the scan shift check take
+       every scan flop for a chain flop, so a scan flop as a spare would
+       need an exception in both. A fix that needs a scanned register uses
+       two clusters and stitches the flop into a chain.
+     - Listed in the integration notes' known limits
+   * - 33
+     - The reach cost counts only the wire to the cluster, not the
+       spare's own delay (an ``AO22x1`` about 25 ps at SS).
+     - Low
+     - The plan counts both, about 70 ps for a fix at the full reach.
+     - ``doc/plan.rst``, Spare cells
+   * - 34
+     - A repair that resizes or rebuffers a start cell in place passes the
+       check that no start cell moved.
+     - Low
+     - The top's stage also counts the start cells that repair resized,
+       and the frozen check keeps placement and the clock tree.
+     - ``make eco-top``: 0 start cells moved, 0 resized
+   * - 35
+     - With every start cell locked and the gaps filled, the new gates
+       have no free sites.
+     - Low
+     - Fillers give way where a new cell needs their sites, and are laid
+       again after the repair.
+     - ``make eco-top``: 0 placement faults, 0 router markers
+   * - 36
+     - The final netlists hold spare flops and gates that neither
+       synthesis has, which an equivalence or timing check could fail on.
+     - Low
+     - Spare outputs are open and inputs tied, so sign-off's equivalence,
+       RTL and constrained checks see no observable difference.
+     - Sign-off of both levels for release 1.2
+   * - 37
+     - A fix that cuts a spare off a tie net chained through several pins
+       leaves the pins further along floating, and a cluster has no tie-high
+       cell.
+     - Low
+     - The plan asks a fix to route the tie net again to the pins that stay
+       on it. A constant 1 comes from one of the cluster's inverters.
+     - ``doc/plan.rst``, Spare cells
+   * - 38
+     - A rebuilt start database that differs from the recorded release
+       would be patched and then checked against itself.
+     - Low
+     - Each level's ECO stage stops unless the rebuilt final DEF has the
+       release's MD5 sum.
+     - ``make eco-tile``, ``make eco-top``

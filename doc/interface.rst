@@ -1101,15 +1101,21 @@ bank wrapper, loaded in every cycle with
 
 .. code-block:: text
 
-   next enable = rst | next read_valid | spill last beat entering the output stage
+   next enable = rst | clock_gate_force | next read_valid
+                 | spill last beat entering the output stage
                  | spill last beat in the output stage | write meets read
 
 and ORed with the bank's ``held_valid_q``. The SRAM therefore sees a clock
 edge at every access (a read, a spill's last beat that goes ahead, a held
 write), at the edge after a spill's last beat that stalls or is held, in
-every cycle of a core reset and in the cycle after it, and at no other
+every cycle of a core reset and in the cycle after it, in every cycle,
+stalled or not, while ``MODE.clock_gate_force`` is set, and at no other
 time. The SRAM's ``ce_in`` is unchanged by the gate, so a stalled last beat
-clocks the SRAM with ``ce_in`` at 0. The registers of the bank wrappers and
+clocks the SRAM with ``ce_in`` at 0, and the force adds edges with
+``ce_in`` at 0 but never an access. Because an edge with ``ce_in`` at 0
+neither reads nor writes the SRAM, no stored word, result or reference
+model value depends on the force. The force term is release 1.2's; in
+release 1.1 the SRAM gates ignore the force. The registers of the bank wrappers and
 of the rest of the unit see no change. The SRAM clock pin is driven by the
 gate about 40 ps ahead of the top's registers at SS, as in earlier releases
 it was driven by a tap buffer (see the plan's Clocking section).
@@ -1362,7 +1368,9 @@ You can change ``MODE`` while the core is working:
 * ``clock_gate_force``: from the third ``clk`` edge after edge W (the fourth
   after metastability), every gate passes the clock in working cycles, or
   returns to its own enable when you clear the bit. No transfer, result or register value
-  changes.
+  changes. The SRAM clock gates follow one edge later, from the fourth
+  edge (the fifth), because their enable is a register, and they pass the
+  clock in stalled cycles too.
 
 A write of 1 to ``STATUS`` bit 0 sends one clear to the core. The node drives
 its clear pulse for exactly one ``clk`` cycle, starting at the third ``clk``

@@ -587,6 +587,89 @@ limited to 32% of all cells. At the tile placement (``make place-tile``)
 the tile had 36.4% LVT, 52.9% RVT and 10.7% SLVT cells, and the top had 2.4%
 SLVT after its first synthesis (``make synth-top``).
 
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 changes release 1.1 as a released layout is changed. The RTL in
+``rtl/`` and the layout scripts stay as they were, so that ``make handoff``
+still rebuilds release 1.1's databases in ``build/rsu_tile`` and
+``build/colugo_rsu`` (tile final DEF MD5 ``05cdbc09ae657de29f6fb13f03170009``,
+top ``3be817047839a85790a884be15125a5b``). The change is a patch in
+``eco/``, which ``make eco-rtl`` applies to a copy in ``build/eco/src``, and
+one ECO stage per level, which patches the release's routed database into
+``build/eco``. ``make eco`` builds both levels and their hand-off views.
+
+The SRAM clock gates take the force
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``MODE.clock_gate_force`` reaches every stage clock gate of release 1.1
+(the gates of registers that load only on an event ignore it by design) but
+the eight SRAM clock gates, whose registered enable has no force term, so
+setting the bit from the ring cannot cure an enable that misses an access
+term (review row 26). In release 1.2 the synchronized force bit enters
+each bank's next enable:
+
+.. code-block:: text
+
+   next enable = rst | clock_gate_force | next read_valid | spill last beat entering the output stage
+                 | spill last beat in the output stage | write meets read
+
+With the bit set, every SRAM sees a clock edge in every cycle, stalled
+cycles included, from the fourth ``clk`` edge after the ring write's edge W
+(one edge later than the other gates, because the enable is a register).
+``ce_in`` keeps the access terms alone, so the force adds edges but no
+access, and the SRAM's contents, the results at the ports and the reference
+model do not change.
+
+The force bit is ``u_ring_node.u_clock_gate_force_sync.sync_stage2`` in the
+west band. Its net already reaches every tile's ``clock_gate_force`` pin
+through a tree of buffers, and each tile stands beside its bank, so each
+bank's enable takes the bit from the buffered copy nearest to it, 15 to
+88 um away, through one OR2 in front of the enable register. The path is a
+full ``clk`` cycle from a register. The OR2 also sits on the access terms'
+path into the enable register, among them the one from the operand pins
+through the accept term, so each OR2 is placed beside its register.
+
+Tests beside the locked testbench check the change (``make -C
+tests/unit/spad eco``): with the bit set every SRAM clock rises in every
+cycle and ``ce_in`` rises only for an access, while the bit is set and
+cleared by ring writes in the idle window, in the chained workload and in
+stalled traffic, with every result compared with the reference model's.
+They fail on release 1.1's RTL and on a build whose ``ce_in`` takes the
+force.
+
+The ECO stages
+~~~~~~~~~~~~~~
+
+The top's stage starts from release 1.1's routed top
+(``build/flow/colugo_rsu/12_final.odb``, written with ``build/colugo_rsu/final.def``),
+and stops unless that DEF has the release's MD5 sum, as the tile's stage
+does. ``scripts/eco_patch.py`` compares
+the release's synthesis with a synthesis of the patched RTL. Each net gets a
+key from its cell functions down to registers, macros, ports and constants,
+with buffers looked through, and an endpoint whose key differs has changed.
+About 2,460 of the 25,108 endpoints differ, because synthesis rebuilt their
+logic in another form, so the stage patches only the registers that the
+change names (``ECO_TOP_REGISTERS``), and sign-off's equivalence check of the
+final netlist against the new synthesis proves that nothing else changed.
+Where a register's new function is its old one combined with one signal that
+the layout already carries, found by simulating both syntheses on 4,096
+random leaf values, the patch adds that one gate in front of the register
+and keeps the old cone, with its repair, where it is. Otherwise it copies the
+new cone from the synthesis and sweeps the gates that lose their last load.
+A copy of the eight enables' new cones (17 gates, among them a copy of the
+staging's next ``read_valid`` logic from the operand pins) missed setup by
+121 ps after repair, so the one-gate form is the one used.
+
+The stage then adds the top's spare clusters, locks every start cell and
+spare, places and routes the new cells, where fillers give way, repairs on
+extracted wires with the start cells still locked, lays the fillers again,
+and checks that no start cell moved and counts those that repair resized. The release's final stage and view scripts then run on the
+patched database in the ECO's own folders. The tile's stage adds spares
+only, because the tile's RTL does not change. Each level's sign-off
+configuration for release 1.2 (``signoff/eco/``) sets ``[frozen]`` against
+the release's final DEF.
+
 Spare cells
 -----------
 
@@ -643,7 +726,9 @@ scanned unless that fix also stitches it.
 One tie cell per cluster holds all 25 inputs of the cluster low, the
 flop's clock and data included, so a spare flop never switches and is no
 sink of the clock tree. Outputs are left open. A fix takes a spare by
-cutting the tie net at the pins that it needs, which is a metal edit. The
+cutting the tie net at the pins that it needs, which is a metal edit, and
+routes the tie net again to the pins that stay on it, since the router may
+have chained them. The
 tie net is short, because the cluster lies within a few microns, and the
 tie cell has no load limit in Liberty. Every spare, tie cell and tie net is
 dont_touch, so that repair leaves them alone. Names start with ``spare_``,
@@ -666,9 +751,12 @@ A fix that uses a spare usually runs a wire from the logic beside a
 register to the cluster and back, twice the distance between them. At SS an
 x1 LVT cell adds about 5 ps per fF of load and a wire about 0.17 fF/um, so
 each micron between register and cluster costs about 1.8 ps. In the tile, a
-reach of 25 um costs about 45 ps, which 5,959 of the 6,291 setup endpoints
-(95%) have at SS in release 1.2's layout (``make eco-tile``). A fix on a
-path with less slack can use the cluster's buffer or a second spare. At the
+reach of 25 um costs about 45 ps of wire, which 5,959 of the 6,291 setup
+endpoints (95%) have at SS in release 1.2's layout (``make eco-tile``). The
+spare's own delay comes on top, about 25 ps for an ``AO22x1`` at SS at a
+light load, so a fix at the full reach through one spare needs about 70 ps.
+A fix on a path with less slack can use the cluster's buffer or a second
+spare. At the
 top, the free rows lie in the bands, the bank gaps and the channels, and a
 reach of about 50 um to a grid point keeps the clusters near 1% of the
 cells.
