@@ -54,9 +54,11 @@ cell-breakdown-eco:
 	@$(eco_inputs_present)
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(OWN_ECO_SETTINGS) cell-breakdown
 
+# Release 1.2's SRAM gates take MODE.clock_gate_force, so its report adds the forced idle window
 power-report-eco:
 	@$(eco_inputs_present)
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(OWN_ECO_SETTINGS) power-report
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(OWN_ECO_SETTINGS) POWER_REPORT_FORCE=1 power-report
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(OWN_ECO_SETTINGS) POWER_REPORT_FORCE=1 power-report-force-bad
 
 # Spare list of the top, as the tile's ECO writes its own
 $(ECO_TOP_HANDOFF)/spares.csv: $(ECO_TOP_HANDOFF)/final.def scripts/spare_list.py

@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_ratio import CheckError, fix_saif, read_figures, run, write_extra_models  # noqa: E402
 
 WINDOWS = ("load", "idle")
-WINDOW_NAMES = {"load": "full load", "idle": "idle"}
+WINDOW_NAMES = {"load": "full load", "idle": "idle", "forced": "forced idle"}
+FORCE_FIGURES = ("force_set_edge_w_ns", "force_start_ns", "force_end_ns", "force_cycles")
 GROUPS = ("clock", "register", "combinational", "macro")
 GROUP_NAMES = {"clock": "clock network", "register": "registers", "combinational": "combinational",
                "macro": "SRAM macros"}
@@ -110,6 +111,26 @@ def parasitics(path):
     return counts
 
 
+def read_force_figures(log, need_pass, names=FORCE_FIGURES):
+    with open(log) as handle:
+        text = handle.read()
+    if need_pass and "BENCH PASS" not in text:
+        raise CheckError(f"the forced workload run did not pass (no BENCH PASS in {log})")
+    if "power: ERROR" in text:
+        raise CheckError(f"the forced workload run reported an error (see {log})")
+    figures = {}
+    for name in names:
+        match = re.search(rf"^FIGURE {name} ([0-9.]+)$", text, flags=re.M)
+        if not match:
+            raise CheckError(f"{log} has no FIGURE {name}")
+        figures[name] = float(match.group(1))
+    match = re.search(r"^power force: window starts (\d+) clk edges after edge W$", text, flags=re.M)
+    if not match:
+        raise CheckError(f"{log} does not give the clk edges between edge W and the window")
+    figures["edges_after_w"] = int(match.group(1))
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and full-load power of both levels at several corners")
     parser.add_argument("--work", required=True)
@@ -130,16 +151,22 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--force-check", default="",
+                        help="check script of an idle window with MODE.clock_gate_force set; adds that window")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
     corners = [name for name, _, _ in options.corner]
     corner_libs = {name: libs.split() for name, _, libs in options.corner}
     rules_model = {name: model for name, model, _ in options.corner}
+    active = WINDOWS + (("forced",) if options.force_check else ())
+    name_width = max(len(WINDOW_NAMES[window]) for window in active) + 2
 
     try:
         # Check the inputs and each corner's libraries
         needed = [options.tile_netlist, options.top_netlist, options.top_db, options.rules, options.sram_lib,
                   options.sdc, options.clock_gate_model] + options.sim_source
+        if options.force_check:
+            needed.append(options.force_check)
         for corner in corners:
             if not corner_libs[corner]:
                 raise CheckError(f"no standard-cell libraries for {corner}")
@@ -190,6 +217,25 @@ def main():
         for window, (start, end) in windows.items():
             if end <= start:
                 raise CheckError(f"the {window} window ends at {end} ns, not after its start at {start} ns")
+
+        # Set MODE.clock_gate_force in the idle window of a second workload run, which places the forced window
+        plusargs = {window: ["+test=workload"] for window in active}
+        if options.force_check:
+            plusargs["forced"] += [f"+power_force_from_ns={figures['idle_start_ns']}",
+                                   f"+power_force_until_ns={figures['idle_end_ns']}"]
+            forced_log = os.path.join(options.work, "forced_figures.log")
+            status, _ = run([options.simulator, "run", simulation, forced_log] + plusargs["forced"])
+            if status != 0:
+                raise CheckError(f"the forced workload run ended with status {status} (see {forced_log})")
+            force = read_force_figures(forced_log, True)
+            windows["forced"] = (force["force_start_ns"], force["force_end_ns"])
+            if not figures["idle_start_ns"] < force["force_set_edge_w_ns"] < force["force_start_ns"] \
+                    < force["force_end_ns"] <= figures["idle_end_ns"]:
+                raise CheckError(f"the forced window {windows['forced']} with edge W at "
+                                 f"{force['force_set_edge_w_ns']} ns is not inside the idle window")
+            if force["edges_after_w"] < 5:
+                raise CheckError(f"the forced window starts {force['edges_after_w']} clk edges after edge W, "
+                                 "before the SRAM gates take the force")
         say("windows " + ", ".join(f"{window} {start} to {end} ns" for window, (start, end) in windows.items()))
 
         # Dump each window in a run of its own
@@ -199,8 +245,8 @@ def main():
             log = os.path.join(options.work, f"{window}.log")
             if os.path.exists(saif):
                 os.remove(saif)
-            status, _ = run([options.simulator, "run", simulation, log, "+test=workload",
-                             f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_dump={saif}"])
+            status, _ = run([options.simulator, "run", simulation, log] + plusargs[window]
+                            + [f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_dump={saif}"])
             with open(log) as handle:
                 text = handle.read()
             if status != 0 or "power: window ends" not in text or "power: ERROR" in text:
@@ -210,8 +256,23 @@ def main():
             fix_saif(saif, round((end - start) * 1000))
             return saif
 
-        with ThreadPoolExecutor(max_workers=2) as pool:
-            saifs = dict(zip(WINDOWS, pool.map(dump, WINDOWS)))
+        with ThreadPoolExecutor(max_workers=len(active)) as pool:
+            saifs = dict(zip(active, pool.map(dump, active)))
+
+        # The forced dump must repeat the placing run, and every SRAM clock must toggle in each of its cycles
+        if options.force_check:
+            again = read_force_figures(os.path.join(options.work, "forced.log"), False,
+                                       ("force_set_edge_w_ns", "force_start_ns"))
+            for name in ("force_set_edge_w_ns", "force_start_ns"):
+                if again[name] != force[name]:
+                    raise CheckError(f"the forced dump has {name} {again[name]}, the placing run {force[name]}")
+            activity_log = os.path.join(options.work, "forced_activity.log")
+            status, activity_text = run([sys.executable, options.force_check, "activity", "--saif", saifs["forced"],
+                                         "--cycles", str(int(force["force_cycles"]))], activity_log)
+            for line in activity_text.splitlines():
+                print("  " + line, flush=True)
+            if status != 0:
+                raise CheckError(f"the SRAM clocks do not toggle in every forced cycle (see {activity_log})")
 
         # Read each window at each corner into the timer, two sessions at a time
         session_threads = max(1, options.threads // 2)
@@ -243,7 +304,7 @@ def main():
                                  f"(see {log})")
             return read_table(report), annotation(report + ".annotation"), parasitics(report + ".parasitics")
 
-        jobs = [(corner, window) for corner in corners for window in WINDOWS]
+        jobs = [(corner, window) for corner in corners for window in active]
         with ThreadPoolExecutor(max_workers=2) as pool:
             results = dict(zip(jobs, pool.map(analyse, jobs)))
     except (CheckError, OSError) as error:
@@ -278,7 +339,7 @@ def main():
         row("", window, "window", "start", "", "time", start, "ns", "bench")
         row("", window, "window", "end", "", "time", end, "ns", "bench")
     for corner in corners:
-        for window in WINDOWS:
+        for window in active:
             table, counts, drivers = results[(corner, window)]
             for name, count in drivers.items():
                 row(corner, window, "parasitics", name, "", "drivers", count, "", "spef")
@@ -319,6 +380,21 @@ def main():
         row(corner, "", "ratio", "standard_cells", "", "idle_over_load", ratios[corner], "%", exact)
         row(corner, "", "ratio", "tiles", "", "idle_over_load", tiles_ratio, "%", exact)
         row(corner, "", "ratio", "standard_cells", "", "limit", options.limit_pct, "%", "specification")
+        if options.force_check:
+            row(corner, "", "ratio", "standard_cells", "", "forced_over_load",
+                100.0 * cells(corner, "forced") / load, "%", exact)
+
+    # Write the table, then hold the forced window's standard cells against plain idle in it
+    table_path = os.path.join(options.work, "power.csv")
+    with open(table_path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+    forced_failed = False
+    if options.force_check:
+        power_log = os.path.join(options.work, "forced_power.log")
+        status, power_text = run([sys.executable, options.force_check, "power", "--table", table_path], power_log)
+        forced_failed = status != 0
 
     # Write the text report
     lines = ["Colugo-RSU power", "",
@@ -330,14 +406,17 @@ def main():
              "Libraries: " + "; ".join(f"{corner} {len(corner_libs[corner])} standard-cell files at "
                                         f"{voltages[corner]:g} V" for corner in corners)
              + f"; SRAM {options.sram_lib} at every corner.",
-             "Activity: the testbench's workload run, simulated on the routed netlists, one SAIF file per window.",
-             "", "Windows (ns, from the bench's FIGURE lines)", ""]
+             "Activity: the testbench's workload run, simulated on the routed netlists, one SAIF file per window."]
+    if options.force_check:
+        lines += ["The forced idle window comes from a second workload run, which sets MODE.clock_gate_force by a "
+                  "ring write in the idle window and clears it after the forced window."]
+    lines += ["", "Windows (ns, from the bench's FIGURE lines)", ""]
     for window, (start, end) in windows.items():
-        lines.append(f"  {WINDOW_NAMES[window]:<10} {start:>8.1f} to {end:>8.1f}  ({end - start:.1f} ns)")
+        lines.append(f"  {WINDOW_NAMES[window]:<{name_width - 1}} {start:>8.1f} to {end:>8.1f}  ({end - start:.1f} ns)")
     for corner in corners:
         annotated = ", ".join(f"{window} {results[(corner, window)][1].get('saif', 0)} pins "
                               f"({results[(corner, window)][1].get('unannotated', 0)} unannotated)"
-                              for window in WINDOWS)
+                              for window in active)
         lines.append(f"  annotated at {corner}: {annotated}")
     for corner in corners:
         drivers = results[(corner, "load")][2]
@@ -345,26 +424,26 @@ def main():
                      f"with some loads left out: {drivers['partial']}")
 
     lines += ["", "Totals (mW; * rests on the SRAM model)", "",
-              f"  {'corner':<7}{'window':<11}{'std cells':>10}{'SRAMs*':>10}{'total*':>10}"]
+              f"  {'corner':<7}{'window':<{name_width}}{'std cells':>10}{'SRAMs*':>10}{'total*':>10}"]
     for corner in corners:
-        for window in WINDOWS:
-            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<11}{cells(corner, window):>10.3f}"
+        for window in active:
+            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<{name_width}}{cells(corner, window):>10.3f}"
                          f"{level_total(corner, window, 'srams'):>10.3f}{total(corner, window):>10.3f}")
 
     lines += ["", "By group (mW)", "",
-              f"  {'corner':<7}{'window':<11}" + "".join(f"{GROUP_NAMES[group] + ('*' if group == 'macro' else ''):>15}"
+              f"  {'corner':<7}{'window':<{name_width}}" + "".join(f"{GROUP_NAMES[group] + ('*' if group == 'macro' else ''):>15}"
                                                        for group in GROUPS)]
     for corner in corners:
-        for window in WINDOWS:
-            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<11}"
+        for window in active:
+            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<{name_width}}"
                          + "".join(f"{group_total(corner, window, group):>15.3f}" for group in GROUPS))
 
     lines += ["", "By level (mW)", "",
-              f"  {'corner':<7}{'window':<11}{'top':>8}" + "".join(f"{tile[2:]:>8}" for tile in TILES)
+              f"  {'corner':<7}{'window':<{name_width}}{'top':>8}" + "".join(f"{tile[2:]:>8}" for tile in TILES)
               + f"{'SRAMs*':>8}"]
     for corner in corners:
-        for window in WINDOWS:
-            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<11}"
+        for window in active:
+            lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<{name_width}}"
                          + "".join(f"{level_total(corner, window, level):>8.3f}" for level in LEVELS))
     lines.append("  Each level's split by group is in the table.")
 
@@ -375,18 +454,36 @@ def main():
         lines.append(f"  {corner}: idle is {ratios[corner]:.2f}% of full load, {verdict} the target of "
                      f"{options.limit_pct:g}%")
 
+    if options.force_check:
+        lines += ["", "Idle with MODE.clock_gate_force set", "",
+                  f"  The bit is written with edge W at {force['force_set_edge_w_ns']:.3f} ns. The forced window starts "
+                  f"{force['edges_after_w']} clk edges",
+                  f"  after edge W, the SRAM gates taking the force from the fourth, and lasts "
+                  f"{int(force['force_cycles'])} cycles.", ""]
+        lines += ["  " + line.split(": ", 1)[-1] for line in activity_text.splitlines()
+                  if line.startswith("force window:")]
+        lines += ["  " + line.split(": ", 1)[-1] for line in power_text.splitlines()
+                  if line.startswith("force window:")]
+        lines.append("")
+        for corner in corners:
+            share = 100.0 * cells(corner, "forced") / cells(corner, "load")
+            cells_rise = cells(corner, "forced") - cells(corner, "idle")
+            sram_rise = level_total(corner, "forced", "srams") - level_total(corner, "idle", "srams")
+            lines.append(f"  {corner}: forced idle is {share:.2f}% of full load in the standard cells. The force adds "
+                         f"{cells_rise:.3f} mW in them and {sram_rise:.3f} mW* in the SRAMs.")
+
     lines += ["", "Supply rails (whole unit, SRAMs included, so estimates)", "",
-              f"  {'corner':<7}{'window':<11}{'rail':<6}{'volts':>7}{'current mA':>12}{'power mW':>10}"]
+              f"  {'corner':<7}{'window':<{name_width}}{'rail':<6}{'volts':>7}{'current mA':>12}{'power mW':>10}"]
     for corner in corners:
-        for window in WINDOWS:
+        for window in active:
             current = total(corner, window) / voltages[corner]
             for rail, voltage in (("VDD", voltages[corner]), ("VSS", 0.0)):
-                lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<11}{rail:<6}{voltage:>7.2f}{current:>12.2f}"
+                lines.append(f"  {corner:<7}{WINDOW_NAMES[window]:<{name_width}}{rail:<6}{voltage:>7.2f}{current:>12.2f}"
                              f"{total(corner, window):>10.3f}")
     lines += ["  The current is the unit's power over the corner's VDD. VSS returns the same current, so its power",
               "  is that of the same cells and adds nothing to VDD's. The drop along the grid is not included."]
 
-    at_sram = {(corner, window): figure(corner, window, "at_sram", "all") for corner in corners for window in WINDOWS}
+    at_sram = {(corner, window): figure(corner, window, "at_sram", "all") for corner in corners for window in active}
     count = results[(corners[0], "load")][0][("at_sram", "count")]
     lines += ["", "Estimates", "",
               "  The SRAM (fakeram_256x128) has an abstract Liberty, characterized at "
@@ -399,18 +496,16 @@ def main():
               "  also rest partly on the SRAM's pin loads and output slews. Their power (mW):"]
     for corner in corners:
         lines.append(f"  {corner}: " + ", ".join(f"{WINDOW_NAMES[window]} {at_sram[(corner, window)]:.3f}"
-                                                for window in WINDOWS))
+                                                for window in active))
     text = "\n".join(lines) + "\n"
     report_path = os.path.join(options.work, "power.txt")
-    table_path = os.path.join(options.work, "power.csv")
     with open(report_path, "w") as handle:
         handle.write(text)
-    with open(table_path, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
-        writer.writeheader()
-        writer.writerows(rows)
     print(text, end="")
     say(f"report in {report_path}, table in {table_path}")
+    if forced_failed:
+        say("FAIL the forced idle window's standard cells take less power than plain idle (see the report)")
+        return 1
     if failed:
         say(f"FAIL idle over {options.limit_pct:g}% of full load at {', '.join(failed)}")
         return 1
