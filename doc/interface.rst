@@ -1267,10 +1267,11 @@ Registers
      - Effect in the core
    * - 0
      - ``clock_gate_force``
-     - Makes every clock gate of the core ignore the valid bits, so that it
-       is on in every working cycle (see `Clock gating`_). Function and
-       latency are unchanged, and idle power rises to about full-load
-       power.
+     - Makes every stage clock gate of the core ignore the valid bits, so
+       that it is on in every working cycle, and the SRAM clock gates on in
+       every cycle (see `Clock gating`_). Function and latency are
+       unchanged. Idle power rises, but stays well under full-load power,
+       because registers that load only on an event ignore the force.
    * - 1
      - ``accept_hold``
      - Holds ``operand_ready`` at 0, so no new warp is accepted. Warps already
