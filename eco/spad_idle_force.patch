@@ -119,18 +119,23 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
    logic   armed = 1'b0;
    logic   ready_q = 1'b0;
    int     low_run = 0;
-@@ -31,10 +49,92 @@ module spad_pin_idle_check #(
+@@ -31,10 +49,104 @@ module spad_pin_idle_check #(
    longint new_writes;
    int     quiet_checked = 0;
    int     longest_quiet = 0;
 +  int     clear_run = 0;
 +  int     forced_skipped = 0;
++  int     forced_checked = 0;
++  int     missing;
++  string  missing_names;
++  longint probe_edges_seen [$];
 +
 +  // Follow the ring node's MODE.clock_gate_force from the ring pins, frame by frame
 +  // The ring reset pin is asynchronous. Where it changes in the time step of a ring_clk edge, the node may
 +  // take either value, so the node is followed twice, copy 0 taking the pin as 0 and copy 1 as 1, and an
-+  // SRAM edge is skipped where either copy has the force set. The window is wider than the node's own
-+  // only after such an edge. The bit starts unknown, which counts as set, until the first ring reset.
++  // SRAM edge is skipped where either copy has the force set, and required only where both have it set.
++  // The windows differ from the node's own only after such an edge. The bit starts unknown until the first
++  // ring reset, which counts as set for the skip and as clear for the requirement.
 +  logic [1:0] reset_stage1 = 2'b11;
 +  logic [1:0] reset_stage2 = 2'b11;
 +  logic [1:0] frame_target = 2'b00;
@@ -139,6 +144,7 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
 +  logic [1:0] write_bit;
 +  int         symbol_index [2] = '{0, 0};
 +  logic [1:0] mode_force = 2'bxx;
++  logic [1:0] mode_known = 2'b00;
 +  logic       valid_at_edge = 1'b0;
 +  logic [7:0] data_at_edge = 8'd0;
 +  int         ring_edges = 0;
@@ -146,6 +152,8 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
 +  int         reset_pin_races = 0;
 +  logic       forced = 1'b0;
 +  logic [SRAM_FOLLOW_EDGE-2:0][1:0] force_samples;
++  logic       force_held = 1'b0;
++  logic [SRAM_FOLLOW_EDGE-2:0] held_samples = '0;
 +
 +  always @(ring_rst_n)
 +    reset_pin_change_ns = $realtime;
@@ -171,11 +179,13 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
 +        symbol_valid = valid_at_edge && !in_reset;
 +
 +        // Write MODE at edge W, the edge that takes the data-high symbol of a full frame to this node
-+        if (in_reset)
++        if (in_reset) begin
 +          mode_force[copy] = 1'b0;
-+        else if (symbol_valid && symbol_index[copy] == SYMBOL_DATA_HIGH && frame_target[copy] &&
-+                 frame_write[copy] && frame_address[copy] == ADDRESS_MODE)
++          mode_known[copy] = 1'b1;
++        end else if (symbol_valid && symbol_index[copy] == SYMBOL_DATA_HIGH && frame_target[copy] &&
++                     frame_write[copy] && frame_address[copy] == ADDRESS_MODE) begin
 +          mode_force[copy] = write_bit[copy];
++        end
 +
 +        // Keep the frame state
 +        if (in_reset) begin
@@ -208,11 +218,13 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
    always @(posedge clk) begin
 +    forced = force_samples[SRAM_FOLLOW_EDGE-2] !== 2'b00;
 +    force_samples = {force_samples[SRAM_FOLLOW_EDGE-3:0], mode_force};
++    force_held = held_samples[SRAM_FOLLOW_EDGE-2];
++    held_samples = {held_samples[SRAM_FOLLOW_EDGE-3:0], mode_known == 2'b11 && mode_force === 2'b11};
 +
      ready_q <= result_ready === 1'b1;
      if (rst_n !== 1'b1) begin
        low_run++;
-@@ -57,8 +157,11 @@ module spad_pin_idle_check #(
+@@ -57,8 +169,11 @@ module spad_pin_idle_check #(
        if (result_valid === 1'b1 && ready_q)
          open_work -= BANKS;
      end
@@ -226,7 +238,7 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
    end
  
    // Take the SRAM edges and writes of the last rising edge at the falling edge, clear of the race with it
-@@ -73,10 +176,12 @@ module spad_pin_idle_check #(
+@@ -73,20 +188,44 @@ module spad_pin_idle_check #(
        if (open_work < 0) begin : sram_writes_owed
          $error("%0d more SRAM writes than the transferred warps can make", -open_work);
        end
@@ -241,18 +253,41 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
          end
        end
      end
-@@ -85,8 +190,8 @@ module spad_pin_idle_check #(
++
++    // Find the SRAM clocks that did not rise since the last falling edge
++    missing = 0;
++    missing_names = "";
++    for (int probe = 0; probe < spad_sram_tally::probes; probe++) begin
++      if (probe == probe_edges_seen.size())
++        probe_edges_seen.push_back(0);
++      if (spad_sram_tally::probe_edges[probe] == probe_edges_seen[probe]) begin
++        missing++;
++        missing_names = {missing_names, " ", spad_sram_tally::probe_names[probe]};
++      end
++      probe_edges_seen[probe] = spad_sram_tally::probe_edges[probe];
++    end
++
++    // Require an edge at every SRAM clock in a forced cycle, in reset or not
++    if (armed && force_held) begin
++      forced_checked++;
++      if (missing != 0) begin : sram_clock_forced
++        $error("MODE.clock_gate_force set, but no SRAM clock edge at %0d of %0d probes:%s", missing,
++               spad_sram_tally::probes, missing_names);
++      end
++    end
+   end
+ 
    // Print the summary only when asked, because sign-off wants BENCH PASS as the last line of a run
    final begin
      if ($test$plusargs("spad_idle_report"))
 -      $display("spad idle at the pins: %0d probes, %0d idle cycles checked, longest idle run %0d cycles, final run %0d cycles",
 -               spad_sram_tally::probes, quiet_checked, longest_quiet, quiet_run);
-+      $display("spad idle at the pins: %0d probes, %0d idle cycles checked, %0d skipped under the force, %0d ring_clk edges that met a ring_rst_n change, longest idle run %0d cycles, final run %0d cycles",
-+               spad_sram_tally::probes, quiet_checked, forced_skipped, reset_pin_races, longest_quiet, clear_run);
++      $display("spad idle at the pins: %0d probes, %0d idle cycles checked, %0d skipped under the force, %0d forced cycles checked for every SRAM edge, %0d ring_clk edges that met a ring_rst_n change, longest idle run %0d cycles, final run %0d cycles",
++               spad_sram_tally::probes, quiet_checked, forced_skipped, forced_checked, reset_pin_races, longest_quiet, clear_run);
    end
  
  endmodule
-@@ -97,5 +202,9 @@ bind colugo_rsu spad_pin_idle_check u_spad_pin_idle (
+@@ -97,5 +236,9 @@ bind colugo_rsu spad_pin_idle_check u_spad_pin_idle (
    .operand_valid (operand_valid),
    .operand_ready (operand_ready),
    .result_valid  (result_valid),
@@ -263,3 +298,46 @@ diff --git a/tests/unit/spad/spad_pin_idle_check.sv b/tests/unit/spad/spad_pin_i
 +  .ring_in_valid (ring_in_valid),
 +  .ring_in_data  (ring_in_data)
  );
+diff --git a/tests/unit/spad/spad_sram_probe.sv b/tests/unit/spad/spad_sram_probe.sv
+--- a/tests/unit/spad/spad_sram_probe.sv
++++ b/tests/unit/spad/spad_sram_probe.sv
+@@ -5,6 +5,8 @@ package spad_sram_tally;
+   int     probes = 0;
+   longint clock_edges = 0;
+   longint writes = 0;
++  longint probe_edges [$];
++  string  probe_names [$];
+ 
+ endpackage
+ 
+@@ -14,11 +16,29 @@ module spad_sram_probe (
+   input logic we_in
+ );
+ 
+-  initial spad_sram_tally::probes++;
++  int    index = -1;
++  string sram_name;
++
++  // Register the probe under its SRAM's name, so that a check can tell which SRAM clocks rose in a cycle
++  initial begin
++    sram_name = $sformatf("%m");
++    for (int at = sram_name.len() - 1; at > 0; at--) begin
++      if (sram_name[at] == ".") begin
++        sram_name = sram_name.substr(0, at - 1);
++        break;
++      end
++    end
++    index = spad_sram_tally::probes;
++    spad_sram_tally::probes++;
++    spad_sram_tally::probe_edges.push_back(0);
++    spad_sram_tally::probe_names.push_back(sram_name);
++  end
+ 
+   // Count every rising edge at the clock pin and every write that the SRAM takes on one
+   always @(posedge clk) begin
+     spad_sram_tally::clock_edges++;
++    if (index >= 0)
++      spad_sram_tally::probe_edges[index]++;
+     if (ce_in === 1'b1 && we_in === 1'b1)
+       spad_sram_tally::writes++;
+   end

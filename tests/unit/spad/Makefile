@@ -315,12 +315,86 @@ force-pins-bad: eco-checkers-present $(FORCE_PINS)
 # all on the patched RTL
 eco: eco-checkers-present
 	@failed=""; \
-	for target in force force-bad-missing force-bad-ce eco-all force-pins force-pins-bad; do \
+	for target in force force-bad-missing force-bad-ce eco-all force-pins force-pins-bad force-pins-edges \
+	              force-pins-edges-bad; do \
 	  echo "spad eco: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spad eco: FAILED:$$failed"; exit 1; fi; \
-	echo "spad eco: PASSED (force, force-bad-missing, force-bad-ce, eco-all, force-pins, force-pins-bad)"
+	echo "spad eco: PASSED (force, force-bad-missing, force-bad-ce, eco-all, force-pins, force-pins-bad, force-pins-edges, force-pins-edges-bad)"
+
+# Every SRAM clock must rise in each cycle of a force window. The patched pin idle check is bound alone
+# into the locked bench, as in sign-off's extra bench, and runs where the bench sets and clears the bit.
+# Release 1.1's RTL, whose SRAM gates ignore the force, and one SRAM gate closed for a cycle inside a window
+# must both fail on it.
+PIN_EDGES := $(ECO_BUILD)/obj_pin_edges/Vcolugo_rsu_tb
+PIN_EDGES_RELEASE := $(ECO_BUILD)/obj_pin_edges_release/Vcolugo_rsu_tb
+PIN_EDGES_GATE := $(ECO_BUILD)/obj_pin_edges_gate/Vtb_spad_pin_edges
+PIN_EDGES_RUNS := +test=ring +test=reset_core +test=reset_ring
+PIN_EDGES_GATE_RUN := +test=ring
+
+.PHONY: force-pins-edges force-pins-edges-bad
+
+# Build a bench with the patched pin checkers alone: $(call build_pin_edges,FOLDER,BINARY,TOP,FILES)
+define build_pin_edges
+	@echo "build: $(3) on $(1) with the patched pin idle check"
+	@mkdir -p $(dir $(2))
+	@$(VERILATE) -Mdir $(dir $(2)) --top-module $(3) -I$(ROOT)/tb $(call rtl_files,$(1)) $(MODELS) $(ECO_PIN_CHECKERS) \
+	  $(ROOT)/tb/colugo_rsu_tb.sv $(4) -o $(notdir $(2)) > $(dir $(2))build.log 2>&1 || { tail -20 $(dir $(2))build.log; exit 1; }
+endef
+
+$(PIN_EDGES): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) | eco-checkers-present
+	$(call build_pin_edges,$(ECO_RTL_DIR),$@,colugo_rsu_tb)
+
+$(PIN_EDGES_RELEASE): $(call rtl_files,$(ROOT)/rtl) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) | eco-checkers-present
+	$(call build_pin_edges,$(ROOT)/rtl,$@,colugo_rsu_tb)
+
+$(PIN_EDGES_GATE): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) tb_spad_pin_edges.sv \
+                   | eco-checkers-present
+	$(call build_pin_edges,$(ECO_RTL_DIR),$@,tb_spad_pin_edges,tb_spad_pin_edges.sv)
+
+force-pins-edges: eco-checkers-present $(PIN_EDGES)
+	@failed=""; \
+	for run in $(PIN_EDGES_RUNS); do \
+	  log=$(ECO_BUILD)/force_pins_edges_$${run#+test=}.log; start=$$SECONDS; \
+	  (cd $(ROOT) && $(PIN_EDGES) $$run +period_ns=$(PERIOD_NS) +spad_idle_report) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  forced=$$(sed -n 's/^spad idle at the pins: .* \([0-9]*\) forced cycles checked for every SRAM edge.*/\1/p' $$log); \
+	  echo "force-pins-edges: $$run: $${verdict:-no verdict}, status $$status, $${forced:-no} forced cycles checked, $$((SECONDS - start)) s"; \
+	  grep -m1 '%Error' $$log; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error' $$log || \
+	     [ -z "$$forced" ] || [ "$$forced" -eq 0 ]; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "force-pins-edges: FAILED for:$$failed"; exit 1; fi; \
+	echo "force-pins-edges: passed, $(words $(PIN_EDGES_RUNS)) runs"
+
+# Each bad run must stop at the forced-edge assertion first, and the closed gate must be named alone
+force-pins-edges-bad: eco-checkers-present $(PIN_EDGES_RELEASE) $(PIN_EDGES_GATE)
+	@failed=""; \
+	for run in $(PIN_EDGES_RUNS); do \
+	  log=$(ECO_BUILD)/force_pins_edges_release_$${run#+test=}.log; \
+	  (cd $(ROOT) && $(PIN_EDGES_RELEASE) $$run +period_ns=$(PERIOD_NS)) > $$log 2>&1; status=$$?; \
+	  first=$$(grep -m1 'Assertion failed' $$log); \
+	  echo "force-pins-edges-bad: release 1.1's RTL with $$run, status $$status"; \
+	  echo "$${first:-no assertion failed}" | cut -c1-200; \
+	  if [ $$status -ne 0 ] && [[ "$$first" == *".u_spad_pin_idle.sram_clock_forced:"* ]]; then \
+	    echo "force-pins-edges-bad: caught by sram_clock_forced"; \
+	  else \
+	    echo "force-pins-edges-bad: NOT caught by sram_clock_forced (log $$log)"; failed="$$failed release:$$run"; \
+	  fi; \
+	done; \
+	log=$(ECO_BUILD)/force_pins_edges_gate_closed_in_window.log; \
+	(cd $(ROOT) && $(PIN_EDGES_GATE) +bad=gate_closed_in_window $(PIN_EDGES_GATE_RUN) +period_ns=$(PERIOD_NS)) > $$log 2>&1; \
+	status=$$?; first=$$(grep -m1 'Assertion failed' $$log); \
+	echo "force-pins-edges-bad: gate_closed_in_window with $(PIN_EDGES_GATE_RUN), status $$status"; \
+	grep -m1 '^\[.*bad input:' $$log; echo "$${first:-no assertion failed}"; \
+	if [ $$status -ne 0 ] && [[ "$$first" == *".u_spad_pin_idle.sram_clock_forced:"*" at 1 of 8 probes: "*".u_bank5.u_sram" ]]; then \
+	  echo "force-pins-edges-bad: caught by sram_clock_forced, bank 5 alone"; \
+	else \
+	  echo "force-pins-edges-bad: NOT caught by sram_clock_forced at bank 5 alone (log $$log)"; failed="$$failed gate_closed_in_window"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "force-pins-edges-bad: FAILED for:$$failed"; exit 1; fi; \
+	echo "force-pins-edges-bad: passed, $(words $(PIN_EDGES_RUNS)) runs on release 1.1's RTL and one closed gate caught"
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
