@@ -62,6 +62,28 @@ which the top times both modes. ``make handoff`` stops if the tile views
 that the top's flow read differ from this build's, or if the tile GDS that
 the top merged differs from the delivered one.
 
+Release 1.2 and its spare cells
+-------------------------------
+
+Release 1.2 is an engineering change on release 1.1's layouts (see the
+plan's section on it). ``make handoff-eco`` collects its views in
+``build/handoff_eco``, with the same files as above for each level and a
+spare list, ``spares.csv``, which gives each spare and tie cell by name,
+cell and placement (x and y of its origin in um). ``make handoff`` still
+delivers release 1.1 in ``build/handoff``.
+
+The spares stand in clusters of twelve cells and one ``TIELOx1``, all
+named ``spare_CLUSTER_KIND_INDEX``, with every input on the cluster's tie
+net ``spare_CLUSTER_low`` and every output open. A fix that uses them
+changes only the metal layers. It may change the wires and vias of M1 and
+above, up to M6 in the tile and M7 at the top, and must leave every cell,
+the fill and the cells' own layers where they are. It cuts the spare's
+inputs off the tie net, connects them and its output, and routes the tie
+net again to the pins that stay on it. Its sign-off configuration then
+keeps ``base_layers`` in its ``[frozen]`` table against the released
+layout, with ``layers`` naming the metal and via layers that the fix may
+change, so that sign-off fails on any cell that moved, changed or was added.
+
 Timing models
 -------------
 

@@ -359,6 +359,31 @@ level and group, to ``build/own/power_report/power.txt`` and ``power.csv``.
 the routed tile by purpose, with the hold buffers by where their chains start
 and end, in ``build/own/cell_breakdown``.
 
+Release 1.2
+-----------
+
+Release 1.2 is an engineering change on release 1.1's layouts (run r17).
+Its pins, outline, abstracts, grid and clock tree are release 1.1's, and
+the figures above hold for it unless this section gives others. What
+changes for you:
+
+* While ``MODE.clock_gate_force`` is set, every SRAM clock has an edge in
+  every cycle, stalled or not, from the fourth ``clk`` edge after the ring
+  write (see the specification). Idle power then rises: at TT 63.8 mW of
+  standard cells and 25.2 mW of SRAMs (model estimate) against 2.6 mW and
+  1.0 mW with the bit clear, and 147.3 mW and 25.4 mW at full load (r17
+  power report). Clear the bit for any power measurement.
+* Each level holds spare cells for metal-only fixes: 208 in the tile
+  (16 clusters) and 546 at the top (42 clusters in the west, east, south
+  and north bands and the bank gaps), listed in each level's
+  ``spares.csv`` (see *Hand-off views*). They are tied off, draw only
+  leakage, and have no clock: the 16 and 42 spare flops show as unclocked
+  registers in a timing read of the netlists.
+* The top's own worst setup slack is unchanged (+29.4 ps at SS in the
+  flow's final report), and flat timing's worst func setup slack is
+  +12.8 ps at SS, on the path from ``operand_valid`` to bank 1's SRAM
+  enable through the change's gate (r17).
+
 Known limits
 ------------
 
@@ -371,7 +396,11 @@ Known limits
   (the SRAMs take 1.031 mW idle against 25.350 mW at full load at
   TT, r16) is the model's flat energy per clock edge, so it is an estimate
   too. The gated SRAM clock still has an edge during every reset and after
-  every spill.
+  every spill, and in release 1.2 in every cycle while
+  ``MODE.clock_gate_force`` is set.
+* The spare flops of release 1.2 are plain flops without a scan input, so
+  a fix that uses one leaves it out of the scan chains unless the fix also
+  stitches it into a chain.
 * The top's sign-off and its Liberty views time each tile through the
   tile's Liberty model, the top's view of the tile, and not through its
   netlist. Timing flat across the hierarchy is the project's own check, ``make flat-timing-routed``, which
