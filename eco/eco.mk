@@ -44,3 +44,7 @@ eco-synth-top: $(ECO_TOP_SYNTH)/synth/synth.v
 -include flow/eco/tile.mk
 -include flow/eco/top.mk
 -include scripts/eco_checks.mk
+
+# Both levels of release 1.2 with their hand-off views
+.PHONY: eco
+eco: eco-tile eco-top
