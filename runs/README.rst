@@ -289,3 +289,33 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 7,248 and 8 SRAMs, 8 tiles
      - 48,156
+   * - `r17 <r17-release-1.2-eco.rst>`_
+     - rsu_tile
+     - release 1.2: spares on release 1.1's routed tile, whole sign-off run for make record (SIGNOFF PASS, 28 checks)
+     - +17.2
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - 0
+     - 2,849
+     - 20,659
+   * - `r17 <r17-release-1.2-eco.rst>`_
+     - colugo_rsu
+     - release 1.2: force term patched into release 1.1's routed top (one OR2 per SRAM enable) and spares, whole sign-off run for make record (SIGNOFF PASS, 30 checks)
+     - +30.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 7,426 and 8 SRAMs, 8 tiles
+     - 50,520
+   * - `r17 <r17-release-1.2-eco.rst>`_
+     - colugo_rsu
+     - experiment: the eight enables' new cones copied into the routed top (17 gates), repaired (not adopted)
+     - -121.4 (flow)
+     - n/a
+     - +8.3 (FF, flow)
+     - n/a
+     - 0
+     - n/a
+     - n/a
