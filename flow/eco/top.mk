@@ -16,7 +16,7 @@ ECO_TILE_FILES = $(ECO_TILE_LEF) $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rsu
 ECO_TOP_REGISTERS = $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank).sram_clock_on_q)
 
 # Functional patch: the changed registers' cones from the new synthesis, built on the routed netlist
-$(ECO_TOP_FLOW)/patch.key: FORCE
+$(ECO_TOP_FLOW)/patch.key: $(ECO_TOP_SYNTH)/synth/synth.v FORCE
 	@STAMP_WORDS="$(ECO_TOP_REGISTERS)" $(STAMP) $@ $(TOP_BUILD)/synth/synth.v $(ECO_TOP_SYNTH)/synth/synth.v \
 	    $(TOP_HANDOFF)/colugo_rsu.v scripts/eco_patch.py
 
