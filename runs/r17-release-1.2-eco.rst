@@ -269,7 +269,35 @@ benches catch mutants 14, 20 and 27; tests/mutants/README.rst argues that
 operand's value. None of this counts at a release, so the top's release run
 is expected to fail on ``mutants`` alone.
 
-Not run here
-------------
+A first release run
+-------------------
 
-The release run of release 1.2 (``make signoff`` from a fresh clone).
+``make signoff`` ran from a fresh clone of commit 50dc91c with an empty
+build folder, at 8 threads, from 15:52. Release 1.1's layouts came out
+with r16's MD5 sums and the tile's ECO with main's
+(``a9830e2fc6fff203d4bdb7d490667166``), and the tile's sign-off with
+``--release`` passed::
+
+    PASS  frozen       8 of 8 items passed, 123 s
+    PASS  mutants      2 of 2 items passed, 558 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rsu_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's ECO stopped after 2 s, because the patch rule stamped the
+patched RTL's synthesis without naming it as a prerequisite, so nothing
+had built it in a fresh clone (``stamp: build/eco/flow/colugo_rsu/synth/synth.v
+is missing``), and every step on the changed top failed after it. Commit
+61645c2 names it. ``make eco-top`` in the same clone with that fix built
+the changed top with main's MD5 sum (``0eec729aba6aa79d91a18b27a3ae3cc5``).
+The run is not a release run in one piece, and the release run of release
+1.2 is still to be made.
+
+The top's whole sign-off with ``--release`` then ran in that clone from
+16:27, at 10 threads. Its mutant check failed as the run without the extra
+benches foretold, the other checks that had ended by 17:00 passed::
+
+    FAIL  mutants      1 of 2 items passed, 1007 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+            note: survivor 27 (all): .../rsu_spad_bank.sv:91: 'reset || clock_gate_force || read_valid_next' stuck at 1, in the logic of u_bank0.sram_clock_on_q
+    PASS  frozen       6 of 6 items passed, 760 s
+    PASS  lvs          7 of 7 items passed, 1235 s
