@@ -267,7 +267,10 @@ log), and its rule for a RAM's idle pins did not set it aside. The extra
 benches catch mutants 14, 20 and 27; tests/mutants/README.rst argues that
 1 and 26 change no output, with a proof that a node never reads an empty
 operand's value. None of this counts at a release, so the top's release run
-is expected to fail on ``mutants`` alone.
+is expected to fail on ``mutants`` alone. The same run with ``patience``
+raised from 4 to 12 in a copy of the configuration, to give the proofs
+three times the time, ended the same way (25 of 30, the proof logs of
+mutants 1 and 27 empty again).
 
 A first release run
 -------------------
