@@ -296,11 +296,15 @@ The run is not a release run in one piece, and the release run of release
 1.2 is still to be made.
 
 The top's whole sign-off with ``--release`` then ran in that clone from
-16:27, at 10 threads. Its mutant check failed as the run without the extra
-benches foretold, the other checks that had ended by 17:00 passed::
+16:27 to 17:42, at 10 threads. Every check passed but ``mutants``, which
+failed as the run without the extra benches foretold::
 
     FAIL  mutants      1 of 2 items passed, 1007 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
             note: survivor 27 (all): .../rsu_spad_bank.sv:91: 'reset || clock_gate_force || read_valid_next' stuck at 1, in the logic of u_bank0.sram_clock_on_q
     PASS  frozen       6 of 6 items passed, 760 s
-    PASS  lvs          7 of 7 items passed, 1235 s
+    PASS  slack        36 of 36 items passed, 1990 s
+    PASS  drc          3 of 3 items passed, 2456 s
+    PASS  routing      6 of 6 items passed, 4176 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL colugo_rsu (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
