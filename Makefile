@@ -57,6 +57,7 @@ clean-flow:
 -include scripts/scan.mk
 -include scripts/flat_timing.mk
 -include tests/xprop/xprop.mk
+-include tests/formal/formal.mk
 -include scripts/handoff.mk
 -include scripts/pin_table.mk
 

@@ -85,6 +85,11 @@ check signoff-eco-function signoff_run "$LOGS/signoff-eco-function.out" signoff/
 check spad-gates-eco make -C tests/unit/spad eco JOBS=2
 check xprop-eco make xprop-eco
 
+# SRAM access proof on both releases' RTL, with its bad inputs
+check sram-access make sram-access
+check sram-access-eco make sram-access-eco
+check sram-access-bad make sram-access-bad
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
