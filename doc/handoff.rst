@@ -72,6 +72,11 @@ spare list, ``spares.csv``, which gives each spare and tie cell by name,
 cell and placement (x and y of its origin in um). ``make handoff`` still
 delivers release 1.1 in ``build/handoff``.
 
+In release 1.2's release run (r18), ``make handoff-eco`` delivered 30 files
+(both levels' views and both spare lists), every SDC passing its checks, and
+its manifest names commit f3518fa. The top of that delivery is not signed
+off at the release bars (mutants, see the README).
+
 The spares stand in clusters of twelve cells and one ``TIELOx1``, all
 named ``spare_CLUSTER_KIND_INDEX``, with every input on the cluster's tie
 net ``spare_CLUSTER_low`` and every output open. A fix that uses them

@@ -362,17 +362,20 @@ and end, in ``build/own/cell_breakdown``.
 Release 1.2
 -----------
 
-Release 1.2 is an engineering change on release 1.1's layouts (run r17).
-Its pins, outline, abstracts, grid and clock tree are release 1.1's, and
-the figures above hold for it unless this section gives others. What
+Release 1.2 is an engineering change on release 1.1's layouts (runs r17
+and r18). In its release run (r18) the tile passed sign-off at the release
+bars, and the top passed every check but one: its mutant draw reached 25
+of 30 with the locked testbench alone, against a bar of 26. So release 1.2
+is not signed off (see the README). Its pins, outline, abstracts, grid
+and clock tree are release 1.1's, and the figures above hold for it unless this section gives others. What
 changes for you:
 
 * While ``MODE.clock_gate_force`` is set, every SRAM clock has an edge in
   every cycle, stalled or not, from the fourth ``clk`` edge after the ring
   write (see the specification). Idle power then rises: at TT 63.8 mW of
   standard cells and 25.2 mW of SRAMs (model estimate) against 2.6 mW and
-  1.0 mW with the bit clear, and 147.3 mW and 25.4 mW at full load (r17
-  power report). Clear the bit for any power measurement.
+  1.0 mW with the bit clear, and 147.3 mW and 25.4 mW at full load (power
+  reports of r17 and r18, equal). Clear the bit for any power measurement.
 * Each level holds spare cells for metal-only fixes: 208 in the tile
   (16 clusters) and 546 at the top (42 clusters in the west, east, south
   and north bands and the bank gaps), listed in each level's
@@ -382,7 +385,12 @@ changes for you:
 * The top's own worst setup slack is unchanged (+29.4 ps at SS in the
   flow's final report), and flat timing's worst func setup slack is
   +12.8 ps at SS, on the path from ``operand_valid`` to bank 1's SRAM
-  enable through the change's gate (r17).
+  enable through the change's gate (r17 and r18). The top's sign-off gives
+  +30.1 ps setup at SS on the same class of path (``operand_valid`` to bank
+  7's enable) and +8.2 ps hold at FF (r18).
+* In every state after a reset, no bank's SRAM is accessed without its
+  clock gate's enable, on both releases' RTL (tests/formal). An SRAM clock
+  edge that no access asks for comes only with ``ce_in`` low.
 
 Known limits
 ------------

@@ -319,3 +319,23 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - n/a
      - n/a
+   * - `r18 <r18-release-1.2.rst>`_
+     - rsu_tile
+     - release 1.2 release run from a fresh clone of f3518fa, whole sign-off with --release (SIGNOFF PASS, 29 checks)
+     - +17.2
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - 0
+     - 2,849
+     - 20,659
+   * - `r18 <r18-release-1.2.rst>`_
+     - colugo_rsu
+     - release 1.2 release run, whole sign-off with --release (SIGNOFF FAIL: 30 checks passed, mutants 25 of 30 against 26 by the locked bench alone)
+     - +30.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 7,426 and 8 SRAMs, 8 tiles
+     - 50,520
