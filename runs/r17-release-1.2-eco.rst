@@ -292,8 +292,8 @@ had built it in a fresh clone (``stamp: build/eco/flow/colugo_rsu/synth/synth.v
 is missing``), and every step on the changed top failed after it. Commit
 61645c2 names it. ``make eco-top`` in the same clone with that fix built
 the changed top with main's MD5 sum (``0eec729aba6aa79d91a18b27a3ae3cc5``).
-The run is not a release run in one piece, and the release run of release
-1.2 is still to be made.
+The run is not a release run in one piece; release 1.2's release run is
+r18.
 
 The top's whole sign-off with ``--release`` then ran in that clone from
 16:27 to 17:42, at 10 threads. Every check passed but ``mutants``, which
