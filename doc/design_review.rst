@@ -284,7 +284,9 @@ covered each case: r15 for the layouts, r16 for the release build.
      - ``tests/unit/spad`` (in CI): the access assertion on every bank, the
        directed held-write case reached at all eight banks, and the
        assertion seen failing with the held terms left out; passed again in
-       r16's ``make signoff``
+       r16's ``make signoff``. The SRAM access proof (tests/formal, in CI)
+       covers every input sequence after a reset on both releases' RTL,
+       and finds a miss with the read or the spill terms left out
    * - 21
      - A small gate on release 1.0's early tap adds about 49 ps at SS and
        26 ps at FF before the SRAM clock pin. The 40 ps lead drops to about
