@@ -142,8 +142,8 @@ over all modules, and what answers each beside the locked bench:
    * - 20, 27
      - Bank 0's SRAM gate test enable inverted, and the new force term of
        its enable stuck at 1: bank 0's SRAM is clocked in every cycle
-     - Caught by the gate edge checks and the SRAM pin check, extra
-       benches; the SRAM access proof (tests/formal) shows that the extra
+     - Caught by the SRAM pin check (tests/unit/spad), an extra bench,
+       and 20 also by the gate edge checks; the SRAM access proof (tests/formal) shows that the extra
        edges come only with ``ce_in`` low in every state after a reset
 
 Mutant 27 is new in release 1.2: it is drawn from the changed line and
