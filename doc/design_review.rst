@@ -499,3 +499,37 @@ were reviewed against the requirements and the plan with the kit's data.
      - Each level's ECO stage stops unless the rebuilt final DEF has the
        release's MD5 sum.
      - ``make eco-tile``, ``make eco-top``
+
+Review of release 2.0
+---------------------
+
+Release 2.0 lays the top out again from its RTL, with release 1.2's change
+folded in. Its RTL form was chosen against row 30 before the plan's
+release 2.0 section was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - Release 1.2's force term is ORed into the next value of each SRAM
+       enable register, so it adds a gate on the access terms' paths,
+       among them the path from ``operand_valid`` through the accept term.
+       That path set the top's worst setup (+41.3 to +30.1 ps) and the
+       flat worst (+27.4 to +12.8 ps) in release 1.2, for a mode bit that
+       is static while it matters.
+     - Medium
+     - Each bank registers the force in a flop of its own
+       (``clock_force_q``) and ORs it after the enable register, which
+       takes the access terms alone again. The force reaches the SRAM
+       clock at the same edge as in release 1.2, and ``ce_in`` keeps the
+       access terms alone.
+     - ``make -C tests/unit/spad all`` (in CI): the force runs pass, and
+       fail with the force term left out, with the force on ``ce_in``,
+       and with the force a cycle early or late; ``make sram-access`` and
+       ``sram-access-bad`` (in CI)

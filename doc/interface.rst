@@ -1101,11 +1101,12 @@ bank wrapper, loaded in every cycle with
 
 .. code-block:: text
 
-   next enable = rst | clock_gate_force | next read_valid
+   next enable = rst | next read_valid
                  | spill last beat entering the output stage
                  | spill last beat in the output stage | write meets read
 
-and ORed with the bank's ``held_valid_q``. The SRAM therefore sees a clock
+and ORed with the bank's ``held_valid_q`` and with ``clock_force_q``, a
+register of the bank that takes ``MODE.clock_gate_force`` in every cycle. The SRAM therefore sees a clock
 edge at every access (a read, a spill's last beat that goes ahead, a held
 write), at the edge after a spill's last beat that stalls or is held, in
 every cycle of a core reset and in the cycle after it, in every cycle,
@@ -1114,8 +1115,10 @@ time. The SRAM's ``ce_in`` is unchanged by the gate, so a stalled last beat
 clocks the SRAM with ``ce_in`` at 0, and the force adds edges with
 ``ce_in`` at 0 but never an access. Because an edge with ``ce_in`` at 0
 neither reads nor writes the SRAM, no stored word, result or reference
-model value depends on the force. The force term is release 1.2's; in
-release 1.1 the SRAM gates ignore the force. The registers of the bank wrappers and
+model value depends on the force. The force takes effect at the same edge
+as in release 1.2, whose enable register took the force among its terms;
+from release 2.0 the force has a register of its own, so that it stays off
+the late access terms. In release 1.1 the SRAM gates ignore the force. The registers of the bank wrappers and
 of the rest of the unit see no change. The SRAM clock pin is driven by the
 gate about 40 ps ahead of the top's registers at SS, as in earlier releases
 it was driven by a tap buffer (see the plan's Clocking section).

@@ -5,6 +5,7 @@ module rsu_spad_bank (
   input  logic        reset,
   input  logic        reset_pin_n, // raw pin, checks only
   input  logic        stall,
+  input  logic        clock_gate_force,
   input  logic        scan_en,
 
   input  logic        read_valid,
@@ -31,7 +32,9 @@ module rsu_spad_bank (
 );
 
   // Every gated register here holds a word for an unknown number of cycles, so
-  // its gate opens only for its own load and ignores the force.
+  // its gate opens only for its own load and ignores the force. The SRAM's
+  // gate takes the force, which adds edges but no access, since ce_in stays
+  // the access terms alone.
   localparam int SLOTS = 2;
 
   // SRAM port
@@ -48,6 +51,7 @@ module rsu_spad_bank (
 
   // SRAM clock
   logic         sram_clock_on_q;
+  logic         clock_force_q;
   logic         sram_gate_enable;
   logic         sram_clk;
 
@@ -89,7 +93,13 @@ module rsu_spad_bank (
                        write_meets_read;
   end
 
-  assign sram_gate_enable = sram_clock_on_q || held_valid_q;
+  // Register the force beside the gate and join it after the enable register,
+  // to keep the static mode bit off the late access terms
+  always_ff @(posedge clk) begin
+    clock_force_q <= clock_gate_force;
+  end
+
+  assign sram_gate_enable = sram_clock_on_q || held_valid_q || clock_force_q;
 
   rsu_sram_clock_gate u_sram_gate (
     .clk         (clk),

@@ -74,20 +74,11 @@ check xprop make xprop
 check xprop-bad make xprop-bad
 check xprop-tile-stitched make xprop-tile-stitched
 
-# SRAM clock gates: access and idle checks with their directed cases and bad enables
+# SRAM clock gates: access, idle and force checks with their directed cases, bad enables and wrong builds
 check spad-gates make -C tests/unit/spad all
 
-# Engineering change of release 1.2: the patched RTL, its function sign-off, its SRAM clock gates under the
-# force, and its four-state reset
-check eco-rtl make eco-rtl
-check signoff-eco-function signoff_run "$LOGS/signoff-eco-function.out" signoff/eco/colugo_rsu.toml \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-eco-function
-check spad-gates-eco make -C tests/unit/spad eco JOBS=2
-check xprop-eco make xprop-eco
-
-# SRAM access proof on both releases' RTL, with its bad inputs
+# SRAM access proof on the RTL, with its bad inputs
 check sram-access make sram-access
-check sram-access-eco make sram-access-eco
 check sram-access-bad make sram-access-bad
 
 echo "ci: failed checks: ${failures[*]:-none}"

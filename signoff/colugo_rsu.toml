@@ -73,9 +73,18 @@ what = "unread_input"
 names = ["operand_desc[21]", "operand_desc[22]", "operand_desc[23]", "operand_desc[24]", "operand_desc[25]", "operand_desc[26]", "operand_desc[27]", "operand_desc[28]", "operand_desc[29]", "operand_desc[30]", "operand_desc[31]"]
 reason = "descriptor bits 31 to 21 are reserved: the specification asks for 0 and the unit ignores them"
 
-# Rerun the workload with the SRAM idle check bound at the pins, so that mutants count an SRAM clock running while idle
+# Rerun the workload and the ring run with the SRAM checks bound at the pins, so that mutants count an SRAM
+# clock running while idle, and a cycle under MODE.clock_gate_force in which an SRAM clock does not rise
 [[extra_bench]]
 top = "colugo_rsu_tb"
 files = ["sim/fakeram_256x128.sv", "tb/colugo_rsu_tb.sv", "tests/unit/spad/spad_sram_probe.sv",
          "tests/unit/spad/spad_pin_idle_check.sv"]
-plusargs = ["+test=workload"]
+plusargs = ["+test=workload", "+test=ring"]
+
+# Rerun two runs with the clock gate edge checks bound to the gate cells, so that mutants count a stage
+# gate that opens with no beat in the stage before it, or a gate that passes an edge with its enable low
+[[extra_bench]]
+top = "colugo_rsu_tb"
+files = ["sim/fakeram_256x128.sv", "tb/colugo_rsu_tb.sv", "tests/mutants/gate_edge_check.sv",
+         "tests/mutants/gate_edge_top.sv"]
+plusargs = ["+test=chains", "+test=stalls +seed=2"]

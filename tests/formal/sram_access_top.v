@@ -1,8 +1,5 @@
-// Harness of the SRAM access proof: the unit with its clock toggling at every step of the solver, its reset
-// held for the first 16 cycles and free after that, scan off, and every other input free. The output rises
-// (bad) when a bank's SRAM chip enable is high while its clock gate's enable is low, in the clock's low phase,
-// which is when the gate's latch takes the enable for the next edge. With NO_RESET defined, the reset is
-// free from the first step, so the search starts from a state that no reset made.
+// SRAM access proof harness
+
 module sram_access_top (
   input          ring_clk,
   input          reset_late,
@@ -17,6 +14,8 @@ module sram_access_top (
   input  [19:0]  scan_in,
   output         bad
 );
+  // Toggle the clock at every solver step, and hold the reset for the first 16 cycles. With NO_RESET the
+  // reset is free from the first step, so the search starts from a state that no reset made.
   reg       clk = 1'b0;
   reg [5:0] steps = 6'd0;
   always @($global_clock) begin
@@ -30,28 +29,43 @@ module sram_access_top (
 `endif
   wire rst_n = started && !reset_late;
 
+  // Scan is off and every other input is free. The model script cuts MODE.clock_gate_force at the core's
+  // synchronizer, so the force is free in every step too.
   wire [7:0] ce, enable;
+  wire [7:0] read_valid, bank_reset, stall, out_valid, out_last, out_spill;
   dut u_dut (
     .clk(clk), .ring_clk(ring_clk), .rst_n(rst_n), .ring_rst_n(rst_n),
     .operand_valid(operand_valid), .operand_data(operand_data), .operand_active(operand_active),
     .operand_segment(operand_segment), .operand_desc(operand_desc), .result_ready(result_ready),
-    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data), .scan_en(1'b0), .scan_in(scan_in),
-    .\u_bank0.sram_enable (ce[0]), .\u_bank0.sram_gate_enable (enable[0]),
-    .\u_bank1.sram_enable (ce[1]), .\u_bank1.sram_gate_enable (enable[1]),
-    .\u_bank2.sram_enable (ce[2]), .\u_bank2.sram_gate_enable (enable[2]),
-    .\u_bank3.sram_enable (ce[3]), .\u_bank3.sram_gate_enable (enable[3]),
-    .\u_bank4.sram_enable (ce[4]), .\u_bank4.sram_gate_enable (enable[4]),
-    .\u_bank5.sram_enable (ce[5]), .\u_bank5.sram_gate_enable (enable[5]),
-    .\u_bank6.sram_enable (ce[6]), .\u_bank6.sram_gate_enable (enable[6]),
-    .\u_bank7.sram_enable (ce[7]), .\u_bank7.sram_gate_enable (enable[7])
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data), .scan_en(1'b0), .scan_in(scan_in)
+`include "bank_ports.vh"
   );
 
-  wire miss = started && !clk && |(ce & ~enable);
-  // With REACH defined, the output is instead any access after the reset, so that the proof is not empty
-  wire access = started && !clk && |ce;
-`ifdef REACH
-  assign bad = access;
+  // Rebuild each bank's accesses from its ports, none of which carries the force: a read, a write that goes
+  // ahead, or the held write after the two met
+  wire [7:0] read_now = read_valid & ~bank_reset;
+  wire [7:0] write_now = out_valid & out_last & out_spill & ~stall & ~bank_reset;
+  reg  [7:0] meet_q = 8'd0;
+  always @(posedge clk) meet_q <= read_now & write_now;
+  wire [7:0] access = read_now | write_now | (meet_q & ~bank_reset);
+
+  // Judge in the clock's low phase, when the gates' latches take their enables for the next edge and the
+  // SRAMs see the ce_in of that edge. CHECK_GATE asks for the gate's enable with every ce_in, CHECK_CE for
+  // ce_in to equal the rebuilt accesses, and REACH for any access at all, so that the proof is not empty.
+  wire judged = started && !clk;
+`ifdef CHECK_GATE
+  wire gate_miss = judged && |(ce & ~enable);
 `else
-  assign bad = miss;
+  wire gate_miss = 1'b0;
+`endif
+`ifdef CHECK_CE
+  wire ce_differs = judged && |(ce ^ access);
+`else
+  wire ce_differs = 1'b0;
+`endif
+`ifdef REACH
+  assign bad = judged && |ce;
+`else
+  assign bad = gate_miss || ce_differs;
 `endif
 endmodule

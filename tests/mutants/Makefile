@@ -6,8 +6,8 @@ ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/mutants_b
 JOBS ?= 4
 
-# Sign-off's configurations of release 1.2 read these designs
-TOP_DESIGN ?= designs/eco/colugo_rsu.json
+# Sign-off's configurations read these designs
+TOP_DESIGN ?= designs/colugo_rsu.json
 TILE_DESIGN ?= designs/rsu_tile.json
 
 # Read a key of a design file: files, bench files, or the bench runs with spaces inside a run given as commas
@@ -54,8 +54,8 @@ all:
 	if [ -n "$$failed" ]; then echo "mutants: FAILED:$$failed"; exit 1; fi; \
 	echo "mutants: PASSED (top, tile, checks, lemma)"
 
-$(TOP_RTL):
-	@echo "missing $@: make eco-rtl in $(ROOT) first"; exit 1
+$(sort $(TOP_RTL) $(TILE_RTL)):
+	@echo "missing $@, named in $(TOP_DESIGN) or $(TILE_DESIGN)"; exit 1
 
 $(TOP): $(TOP_RTL) $(TOP_BENCH) $(MODELS) $(TOP_CHECKS)
 	@echo "build: colugo_rsu_tb with the gate edge checks bound in"

@@ -2,7 +2,7 @@
 
 DFT_BUILD ?= build/dft
 TILE_BUILD ?= build/flow/rsu_tile
-XPROP_BUILD = $(DFT_BUILD)/xprop
+XPROP_BUILD ?= $(DFT_BUILD)/xprop
 XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/colugo_rsu.json"))["files"]))')
 XPROP_MODELS = sim/fakeram_256x128.sv sim/asap7_icg.sv
 XPROP_CELL_MODELS ?= $(DFT_BUILD)/cells.v
@@ -36,17 +36,6 @@ xprop-bad:
 	    { echo "xprop-bad: the run ended without the test's verdict"; exit 1; }
 	@echo "xprop-bad: the test fails as it must"
 
-# The same check on the patched RTL of the engineering change, from its own file list
-XPROP_ECO_BUILD ?= build/xprop_eco
-XPROP_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/eco/colugo_rsu.json"))["files"]))')
-
-.PHONY: xprop-eco
-xprop-eco: eco-rtl
-	@test -n "$(XPROP_ECO_RTL)" || { echo "xprop-eco: no RTL files in designs/eco/colugo_rsu.json"; exit 1; }
-	@for file in $(XPROP_ECO_RTL); do test -f $$file || { echo "xprop-eco: $$file is missing"; exit 1; }; done
-	@tools/xprop.sh $(XPROP_ECO_BUILD)/rtl xprop_tb $(XPROP_ECO_RTL) $(XPROP_MODELS) tests/xprop/xprop_tb.sv
-	@$(call xprop_verdict,$(XPROP_ECO_BUILD)/rtl/xprop_tb.log)
-
 # Tile netlists, with the cell models that scripts/scan.mk writes
 xprop-tile: $(TILE_BUILD)/synth/synth.v $(XPROP_CELL_MODELS)
 	@tools/xprop.sh $(XPROP_BUILD)/tile xprop_tile_tb $< $(XPROP_CELL_MODELS) sim/asap7_icg.sv \
@@ -73,6 +62,7 @@ xprop-final: $(XPROP_CELL_MODELS)
 	@$(call xprop_verdict,$(XPROP_BUILD)/final/xprop_tb.log)
 
 # Final netlists of the engineering change
+XPROP_ECO_BUILD ?= build/xprop_eco
 XPROP_ECO_FINAL_TOP ?= build/eco/colugo_rsu/colugo_rsu.v
 XPROP_ECO_FINAL_TILE ?= build/eco/rsu_tile/views/rsu_tile.v
 .PHONY: xprop-final-eco

@@ -12,7 +12,11 @@ IDLE_WINDOW_CYCLES ?= 2475
 IDLE_WINDOW_FROM_NS ?= 4560
 
 RTL_DIR ?= $(ROOT)/rtl
-RTL := $(RTL_DIR)/rsu_pkg.sv $(filter-out $(RTL_DIR)/rsu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL := $(filter %/rsu_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)) $(filter-out %/rsu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# The same files in another folder, such as a wrong build's copy: $(call rtl_files,FOLDER)
+rtl_files = $(addprefix $(1)/,$(notdir $(RTL)))
+
 MODELS := $(ROOT)/sim/fakeram_256x128.sv $(ROOT)/sim/asap7_icg.sv
 CHECKERS := spad_bank_check.sv spad_idle_check.sv
 PIN_CHECKERS := spad_sram_probe.sv spad_pin_idle_check.sv
@@ -31,16 +35,22 @@ PIN_WORKLOAD_BAD := $(BUILD)/obj_pin_workload_bad/Vtb_spad_pin_workload
 # Runs of the locked bench from the design's file list, spaces inside a run given as commas
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(ROOT)/designs/colugo_rsu.json"))["bench"]["plusargs"]))')
 
+STANDARD := cases workload bench pins force force-pins force-pins-edges
+WRONG := checks force-bad-missing force-bad-ce force-bad-timing force-pins-bad force-pins-edges-bad
+
 .PHONY: all cases workload bench pins checks clean
 
+# The runs that must pass, then the bad inputs and wrong builds that each check must catch
 all:
+	@test -n "$(RTL)" || { echo "spad: no RTL in $(RTL_DIR)"; exit 1; }
 	@failed=""; \
-	for target in cases workload bench pins checks; do \
-	  echo "spad: $$target"; \
+	for target in $(STANDARD) $(WRONG); do \
+	  echo "spad: $$target"; start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "spad: $$target took $$((SECONDS - start)) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spad: FAILED:$$failed"; exit 1; fi; \
-	echo "spad: PASSED (cases, workload, bench, pins, checks)"
+	echo "spad: PASSED ($(STANDARD) $(WRONG))"
 
 $(CASES): $(RTL) $(MODELS) $(CHECKERS) tb_spad.sv
 	@echo "build: tb_spad"
@@ -163,19 +173,14 @@ checks: $(CASES) $(WORKLOAD_BAD) $(PIN_WORKLOAD_BAD)
 	if [ -n "$$failed" ]; then echo "checks: FAILED for:$$failed"; exit 1; fi; \
 	echo "checks: passed, $(words $(NEGATIVE)) of $(words $(NEGATIVE)) bad inputs caught"
 
-# SRAM clocks under MODE.clock_gate_force, on the patched copy of the RTL that make eco-rtl writes
-ECO_RTL_DIR ?= $(ROOT)/build/eco/src/rtl
-ECO_BUILD ?= $(ROOT)/build/spad_eco
-
-# Sources of an RTL folder, package first, and none for a missing folder: $(call rtl_files,FOLDER)
-rtl_files = $(filter %/rsu_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %/rsu_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
-
+# SRAM clocks under MODE.clock_gate_force
 FORCE_FILES := $(MODELS) spad_force_check.sv $(ROOT)/tb/colugo_rsu_tb.sv tb_spad_force.sv
 FORCE_SOURCES := $(FORCE_FILES) $(BENCH)
-FORCE_PATCHED := $(ECO_BUILD)/obj_force/Vtb_spad_force
-FORCE_MISSING := $(ECO_BUILD)/obj_force_missing/Vtb_spad_force
-FORCE_CE := $(ECO_BUILD)/obj_force_ce/Vtb_spad_force
-CE_RTL_DIR := $(ECO_BUILD)/bad_ce/rtl
+FORCE := $(BUILD)/obj_force/Vtb_spad_force
+FORCE_MISSING := $(BUILD)/obj_force_missing/Vtb_spad_force
+FORCE_CE := $(BUILD)/obj_force_ce/Vtb_spad_force
+FORCE_EARLY := $(BUILD)/obj_force_early/Vtb_spad_force
+FORCE_LATE := $(BUILD)/obj_force_late/Vtb_spad_force
 
 # Set and clear the bit four times in the workload's idle window, twice in the workload's chained phases
 # (A to B, C to D), and twice in the stalled mixed and chains sets, once across the core reset between them
@@ -185,15 +190,49 @@ FORCE_ARGS_workload := +test=workload +force_at=workload:600/workload:1400/workl
                        +force_min_quiet_after_clear=$(IDLE_WINDOW_CYCLES)
 FORCE_ARGS_stalls := +test=stalls +seed=1 +force_at=mixed:80/mixed:220/mixed:380/chains:120
 
-.PHONY: force force-bad-missing force-bad-ce force-pins force-pins-bad eco eco-all eco-rtl-present \
-        eco-checkers-present clean-eco
+.PHONY: force force-bad-missing force-bad-ce force-bad-timing force-pins force-pins-bad force-pins-edges \
+        force-pins-edges-bad
 
-# Stop with a clear message where the patched RTL has not been made
-eco-rtl-present:
-	@test -f $(ECO_RTL_DIR)/rsu_spad_bank.sv || \
-	  { echo "eco: $(ECO_RTL_DIR) is missing, run 'make eco-rtl' in $(ROOT) first"; exit 1; }
-	@grep -q clock_gate_force $(ECO_RTL_DIR)/rsu_spad_bank.sv || \
-	  { echo "eco: $(ECO_RTL_DIR) holds an unpatched bank, run 'make eco-rtl' in $(ROOT) again"; exit 1; }
+# Wrong builds, each a copy of the RTL with one line of the bank changed
+MISSING_RTL_DIR := $(BUILD)/bad_missing/rtl
+MISSING_EDIT := /^ *assign sram_gate_enable = /s/ || clock_force_q;/;/
+MISSING_LINE := assign sram_gate_enable = sram_clock_on_q || held_valid_q;
+CE_RTL_DIR := $(BUILD)/bad_ce/rtl
+CE_EDIT := /^ *assign sram_enable = /s/;/ || clock_gate_force;/
+CE_LINE := assign sram_enable = read_now || write_now || (held_valid_q && !reset) || clock_gate_force;
+
+# The force reaching the SRAM gates one edge early (not registered) or one edge late (registered twice)
+EARLY_RTL_DIR := $(BUILD)/bad_early/rtl
+EARLY_EDIT := /^ *assign sram_gate_enable = /s/ || clock_force_q;/ || clock_gate_force;/
+EARLY_LINE := assign sram_gate_enable = sram_clock_on_q || held_valid_q || clock_gate_force;
+LATE_RTL_DIR := $(BUILD)/bad_late/rtl
+LATE_EDIT := s/^\( *\)logic\( *\)clock_force_q;/&\n\1logic\2clock_force_late_q;/;s/^\( *\)clock_force_q <= clock_gate_force;/\1clock_force_late_q <= clock_gate_force;\n\1clock_force_q <= clock_force_late_q;/
+LATE_LINE := clock_force_q <= clock_force_late_q;
+
+# Copy the RTL and edit the bank, stopping where the edit does not give the line: $(call bad_copy,FOLDER,EDIT,LINE)
+define bad_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(RTL) $(1)/
+	@sed -i '$(2)' $(1)/rsu_spad_bank.sv
+	@if cmp -s $(RTL_DIR)/rsu_spad_bank.sv $(1)/rsu_spad_bank.sv || ! grep -qF '$(3)' $(1)/rsu_spad_bank.sv; then \
+	  echo "spad: '$(2)' did not give '$(3)' in a copy of $(RTL_DIR)/rsu_spad_bank.sv"; exit 1; \
+	fi
+	@echo "spad: wrong build in $(1): $(3)"
+	@touch $(1)/.made
+endef
+
+$(MISSING_RTL_DIR)/.made: $(RTL)
+	$(call bad_copy,$(MISSING_RTL_DIR),$(MISSING_EDIT),$(MISSING_LINE))
+
+$(CE_RTL_DIR)/.made: $(RTL)
+	$(call bad_copy,$(CE_RTL_DIR),$(CE_EDIT),$(CE_LINE))
+
+$(EARLY_RTL_DIR)/.made: $(RTL)
+	$(call bad_copy,$(EARLY_RTL_DIR),$(EARLY_EDIT),$(EARLY_LINE))
+
+$(LATE_RTL_DIR)/.made: $(RTL)
+	$(call bad_copy,$(LATE_RTL_DIR),$(LATE_EDIT),$(LATE_LINE))
 
 # Build the force bench on an RTL folder: $(call build_force,FOLDER,BINARY)
 define build_force
@@ -203,85 +242,66 @@ define build_force
 	  -o $(notdir $(2)) > $(dir $(2))build.log 2>&1 || { tail -20 $(dir $(2))build.log; exit 1; }
 endef
 
-$(FORCE_PATCHED): $(call rtl_files,$(ECO_RTL_DIR)) $(FORCE_SOURCES) | eco-rtl-present
-	$(call build_force,$(ECO_RTL_DIR),$@)
+$(FORCE): $(RTL) $(FORCE_SOURCES)
+	$(call build_force,$(RTL_DIR),$@)
 
-# Wrong build without the force term, which is release 1.1's RTL
-$(FORCE_MISSING): $(call rtl_files,$(ROOT)/rtl) $(FORCE_SOURCES)
-	$(call build_force,$(ROOT)/rtl,$@)
-
-# Wrong build whose sram_enable also takes the force, made from a copy of the patched RTL
-$(CE_RTL_DIR)/.made: $(call rtl_files,$(ECO_RTL_DIR)) | eco-rtl-present
-	@rm -rf $(CE_RTL_DIR)
-	@mkdir -p $(CE_RTL_DIR)
-	@cp $(ECO_RTL_DIR)/*.sv $(CE_RTL_DIR)/
-	@sed -i 's/^\( *assign sram_enable = .*\);/\1 || clock_gate_force;/' $(CE_RTL_DIR)/rsu_spad_bank.sv
-	@grep -q 'assign sram_enable = .* || clock_gate_force;' $(CE_RTL_DIR)/rsu_spad_bank.sv || \
-	  { echo "force-bad-ce: the sram_enable assignment was not found in rsu_spad_bank.sv"; exit 1; }
-	@echo "force-bad-ce: $$(grep 'assign sram_enable' $(CE_RTL_DIR)/rsu_spad_bank.sv | sed 's/^ *//')"
-	@touch $@
+$(FORCE_MISSING): $(MISSING_RTL_DIR)/.made $(FORCE_SOURCES)
+	$(call build_force,$(MISSING_RTL_DIR),$@)
 
 $(FORCE_CE): $(CE_RTL_DIR)/.made $(FORCE_SOURCES)
 	$(call build_force,$(CE_RTL_DIR),$@)
 
+$(FORCE_EARLY): $(EARLY_RTL_DIR)/.made $(FORCE_SOURCES)
+	$(call build_force,$(EARLY_RTL_DIR),$@)
+
+$(FORCE_LATE): $(LATE_RTL_DIR)/.made $(FORCE_SOURCES)
+	$(call build_force,$(LATE_RTL_DIR),$@)
+
 # Every run on a binary, each with its verdict: $(call force_runs,BINARY,EXPECT,TARGET)
 force_runs = failed=""; \
-	$(foreach run,$(FORCE_RUNS),ROOT=$(ROOT) ./force_run.sh $(2) $(1) $(ECO_BUILD)/$(3)_$(run).log \
+	$(foreach run,$(FORCE_RUNS),ROOT=$(ROOT) ./force_run.sh $(2) $(1) $(BUILD)/$(3)_$(run).log \
 	  $(FORCE_ARGS_$(run)) +period_ns=$(PERIOD_NS) || failed="$$failed $(run)";) \
 	if [ -n "$$failed" ]; then echo "$(3): FAILED for:$$failed"; exit 1; fi; \
 	echo "$(3): passed, $(words $(FORCE_RUNS)) runs"
 
-force: eco-rtl-present $(FORCE_PATCHED)
-	@$(call force_runs,$(FORCE_PATCHED),pass,force)
+force: $(FORCE)
+	@$(call force_runs,$(FORCE),pass,force)
 
 force-bad-missing: $(FORCE_MISSING)
 	@$(call force_runs,$(FORCE_MISSING),sram_clock_forced,force-bad-missing)
 
-force-bad-ce: eco-rtl-present $(FORCE_CE)
+force-bad-ce: $(FORCE_CE)
 	@$(call force_runs,$(FORCE_CE),sram_no_added_access,force-bad-ce)
 
-# The tests of all on the patched RTL, with the idle checks from the patched copy of this folder
-ECO_SPAD_DIR ?= $(abspath $(ECO_RTL_DIR)/../tests/unit/spad)
-ECO_CHECKERS = $(addprefix $(ECO_SPAD_DIR)/,$(CHECKERS))
-ECO_PIN_CHECKERS = $(addprefix $(ECO_SPAD_DIR)/,$(PIN_CHECKERS))
-ECO_SETTINGS = RTL_DIR=$(ECO_RTL_DIR) CHECKERS="$(ECO_CHECKERS)" PIN_CHECKERS="$(ECO_PIN_CHECKERS)"
-
-# Stop where the patched checkers are missing, unpatched, or older than a patch or a checker here
-eco-checkers-present: eco-rtl-present
-	@test -f $(ECO_SPAD_DIR)/spad_pin_idle_check.sv || \
-	  { echo "eco: $(ECO_SPAD_DIR) is missing, run 'make eco-rtl' in $(ROOT) first"; exit 1; }
-	@grep -q ring_in_valid $(ECO_SPAD_DIR)/spad_pin_idle_check.sv && grep -q mode_force $(ECO_SPAD_DIR)/spad_idle_check.sv || \
-	  { echo "eco: $(ECO_SPAD_DIR) holds the unpatched idle checks, run 'make eco-rtl' in $(ROOT) again"; exit 1; }
-	@newer="$$(find $(ROOT)/eco -name '*.patch' -newer $(ECO_RTL_DIR)/.patched) $$(find $(CHECKERS) $(PIN_CHECKERS) -newer $(ECO_RTL_DIR)/.patched)"; \
-	if [ -n "$${newer// /}" ]; then echo "eco: $$newer changed after $(ECO_SPAD_DIR) was made, run 'make eco-rtl' in $(ROOT) again"; exit 1; fi
-
-eco-all: eco-checkers-present
+# An SRAM edge one cycle before the window is an edge in an idle cycle, and one cycle after its start a
+# forced cycle with no edge, so the idle run pins the fourth edge in both directions
+force-bad-timing: $(FORCE_EARLY) $(FORCE_LATE)
 	@failed=""; \
-	for target in cases workload bench pins checks; do \
-	  echo "spad eco-all: $$target"; \
-	  $(MAKE) --no-print-directory $$target $(ECO_SETTINGS) BUILD=$(ECO_BUILD)/eco_all || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "spad eco-all: FAILED:$$failed"; exit 1; fi; \
-	echo "spad eco-all: PASSED (cases, workload, bench, pins, checks on the patched RTL and checks)"
+	ROOT=$(ROOT) ./force_run.sh sram_idle_quiet $(FORCE_EARLY) $(BUILD)/force-bad-early_idle.log $(FORCE_ARGS_idle) \
+	  +period_ns=$(PERIOD_NS) || failed="$$failed early"; \
+	ROOT=$(ROOT) ./force_run.sh sram_clock_forced $(FORCE_LATE) $(BUILD)/force-bad-late_idle.log $(FORCE_ARGS_idle) \
+	  +period_ns=$(PERIOD_NS) || failed="$$failed late"; \
+	if [ -n "$$failed" ]; then echo "force-bad-timing: FAILED for:$$failed"; exit 1; fi; \
+	echo "force-bad-timing: passed, the force a cycle early and a cycle late both caught"
 
-# Both idle checks in one bench, their force windows compared in every cycle with the force that the SRAM
-# gates take, and bad inputs that add an SRAM edge next to a window or hold a gate open from inside one
-FORCE_PINS := $(ECO_BUILD)/obj_force_pins/Vtb_spad_force_pins
+# Both idle checks in one bench, their force windows compared in every cycle with the banks' force registers,
+# and bad inputs that add an SRAM edge next to a window or hold a gate open from inside one
+FORCE_PINS := $(BUILD)/obj_force_pins/Vtb_spad_force_pins
 FORCE_PINS_BAD := edge_before_window edge_after_window enable_stuck_in_window
 FORCE_PINS_BAD_RUN := +test=ring
 
-$(FORCE_PINS): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_CHECKERS) $(ECO_PIN_CHECKERS) $(BENCH) tb_spad_force_pins.sv \
-               | eco-checkers-present
-	@echo "build: tb_spad_force_pins on $(ECO_RTL_DIR)"
+$(FORCE_PINS): $(RTL) $(MODELS) $(CHECKERS) $(PIN_CHECKERS) $(BENCH) tb_spad_force_pins.sv
+	@echo "build: tb_spad_force_pins"
 	@mkdir -p $(dir $@)
-	@$(VERILATE) -Mdir $(dir $@) --top-module tb_spad_force_pins -I$(ROOT)/tb $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) \
-	  $(ECO_CHECKERS) $(ECO_PIN_CHECKERS) $(ROOT)/tb/colugo_rsu_tb.sv tb_spad_force_pins.sv -o $(notdir $@) \
+	@$(VERILATE) -Mdir $(dir $@) --top-module tb_spad_force_pins -I$(ROOT)/tb $(RTL) $(MODELS) $(CHECKERS) \
+	  $(PIN_CHECKERS) $(ROOT)/tb/colugo_rsu_tb.sv tb_spad_force_pins.sv -o $(notdir $@) \
 	  > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
-force-pins: eco-checkers-present $(FORCE_PINS)
+force-pins: $(FORCE_PINS)
+	@test -n "$(BENCH_RUNS)" || { echo "force-pins: no runs found in designs/colugo_rsu.json"; exit 1; }
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-	  name=$${run//+/}; name=$${name//=/_}; name=$${name//,/_}; log=$(ECO_BUILD)/force_pins_$$name.log; \
+	  name=$${run//+/}; name=$${name//=/_}; name=$${name//,/_}; log=$(BUILD)/force_pins_$$name.log; \
 	  (cd $(ROOT) && $(FORCE_PINS) $${run//,/ } +period_ns=$(PERIOD_NS) +spad_idle_report) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "force-pins: $${run//,/ }: $${verdict:-no verdict}, status $$status, $$(sed -n 's/^force windows: //p' $$log)"; \
@@ -293,10 +313,10 @@ force-pins: eco-checkers-present $(FORCE_PINS)
 	echo "force-pins: passed, $(words $(BENCH_RUNS)) runs"
 
 # Each bad input must make both idle checks fire, so the error limit is raised to let the second one report
-force-pins-bad: eco-checkers-present $(FORCE_PINS)
+force-pins-bad: $(FORCE_PINS)
 	@failed=""; \
 	for bad in $(FORCE_PINS_BAD); do \
-	  log=$(ECO_BUILD)/force_pins_bad_$$bad.log; \
+	  log=$(BUILD)/force_pins_bad_$$bad.log; \
 	  (cd $(ROOT) && $(FORCE_PINS) +bad=$$bad $(FORCE_PINS_BAD_RUN) +period_ns=$(PERIOD_NS) +verilator+error+limit+10) > $$log 2>&1; \
 	  echo "force-pins-bad: $$bad with $(FORCE_PINS_BAD_RUN)"; \
 	  awk '/MODE.clock_gate_force/ { write = $$0 } /Assertion failed/ { print write; print; exit }' $$log; \
@@ -311,53 +331,34 @@ force-pins-bad: eco-checkers-present $(FORCE_PINS)
 	if [ -n "$$failed" ]; then echo "force-pins-bad: FAILED for:$$failed"; exit 1; fi; \
 	echo "force-pins-bad: passed, $(words $(FORCE_PINS_BAD)) of $(words $(FORCE_PINS_BAD)) bad inputs caught by both idle checks"
 
-# The force runs and their wrong builds, then the tests of all and the force windows with their bad inputs,
-# all on the patched RTL
-eco: eco-checkers-present
-	@failed=""; \
-	for target in force force-bad-missing force-bad-ce eco-all force-pins force-pins-bad force-pins-edges \
-	              force-pins-edges-bad; do \
-	  echo "spad eco: $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "spad eco: FAILED:$$failed"; exit 1; fi; \
-	echo "spad eco: PASSED (force, force-bad-missing, force-bad-ce, eco-all, force-pins, force-pins-bad, force-pins-edges, force-pins-edges-bad)"
-
-# Every SRAM clock must rise in each cycle of a force window. The patched pin idle check is bound alone
-# into the locked bench, as in sign-off's extra bench, and runs where the bench sets and clears the bit.
-# Release 1.1's RTL, whose SRAM gates ignore the force, and one SRAM gate closed for a cycle inside a window
-# must both fail on it.
-PIN_EDGES := $(ECO_BUILD)/obj_pin_edges/Vcolugo_rsu_tb
-PIN_EDGES_RELEASE := $(ECO_BUILD)/obj_pin_edges_release/Vcolugo_rsu_tb
-PIN_EDGES_GATE := $(ECO_BUILD)/obj_pin_edges_gate/Vtb_spad_pin_edges
+# Every SRAM clock must rise in each cycle of a force window. The pin idle check is bound alone into the
+# locked bench, as in sign-off's extra bench, and runs where the bench sets and clears the bit. The build
+# without the force term, and one SRAM gate closed for a cycle inside a window, must both fail on it.
+PIN_EDGES_MISSING := $(BUILD)/obj_pin_edges_missing/Vcolugo_rsu_tb
+PIN_EDGES_GATE := $(BUILD)/obj_pin_edges_gate/Vtb_spad_pin_edges
 PIN_EDGES_RUNS := +test=ring +test=reset_core +test=reset_ring
 PIN_EDGES_GATE_RUN := +test=ring
 
-.PHONY: force-pins-edges force-pins-edges-bad
-
-# Build a bench with the patched pin checkers alone: $(call build_pin_edges,FOLDER,BINARY,TOP,FILES)
+# Build a bench with the pin checkers alone: $(call build_pin_edges,FOLDER,BINARY,TOP,FILES)
 define build_pin_edges
-	@echo "build: $(3) on $(1) with the patched pin idle check"
+	@echo "build: $(3) on $(1) with the pin idle check"
 	@mkdir -p $(dir $(2))
-	@$(VERILATE) -Mdir $(dir $(2)) --top-module $(3) -I$(ROOT)/tb $(call rtl_files,$(1)) $(MODELS) $(ECO_PIN_CHECKERS) \
+	@$(VERILATE) -Mdir $(dir $(2)) --top-module $(3) -I$(ROOT)/tb $(call rtl_files,$(1)) $(MODELS) $(PIN_CHECKERS) \
 	  $(ROOT)/tb/colugo_rsu_tb.sv $(4) -o $(notdir $(2)) > $(dir $(2))build.log 2>&1 || { tail -20 $(dir $(2))build.log; exit 1; }
 endef
 
-$(PIN_EDGES): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) | eco-checkers-present
-	$(call build_pin_edges,$(ECO_RTL_DIR),$@,colugo_rsu_tb)
+$(PIN_EDGES_MISSING): $(MISSING_RTL_DIR)/.made $(MODELS) $(PIN_CHECKERS) $(BENCH)
+	$(call build_pin_edges,$(MISSING_RTL_DIR),$@,colugo_rsu_tb)
 
-$(PIN_EDGES_RELEASE): $(call rtl_files,$(ROOT)/rtl) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) | eco-checkers-present
-	$(call build_pin_edges,$(ROOT)/rtl,$@,colugo_rsu_tb)
+$(PIN_EDGES_GATE): $(RTL) $(MODELS) $(PIN_CHECKERS) $(BENCH) tb_spad_pin_edges.sv
+	$(call build_pin_edges,$(RTL_DIR),$@,tb_spad_pin_edges,tb_spad_pin_edges.sv)
 
-$(PIN_EDGES_GATE): $(call rtl_files,$(ECO_RTL_DIR)) $(MODELS) $(ECO_PIN_CHECKERS) $(BENCH) tb_spad_pin_edges.sv \
-                   | eco-checkers-present
-	$(call build_pin_edges,$(ECO_RTL_DIR),$@,tb_spad_pin_edges,tb_spad_pin_edges.sv)
-
-force-pins-edges: eco-checkers-present $(PIN_EDGES)
+# The bench of the pins target is the one that sign-off runs
+force-pins-edges: $(PIN_WORKLOAD)
 	@failed=""; \
 	for run in $(PIN_EDGES_RUNS); do \
-	  log=$(ECO_BUILD)/force_pins_edges_$${run#+test=}.log; start=$$SECONDS; \
-	  (cd $(ROOT) && $(PIN_EDGES) $$run +period_ns=$(PERIOD_NS) +spad_idle_report) > $$log 2>&1; status=$$?; \
+	  log=$(BUILD)/force_pins_edges_$${run#+test=}.log; start=$$SECONDS; \
+	  (cd $(ROOT) && $(PIN_WORKLOAD) $$run +period_ns=$(PERIOD_NS) +spad_idle_report) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  forced=$$(sed -n 's/^spad idle at the pins: .* \([0-9]*\) forced cycles checked for every SRAM edge.*/\1/p' $$log); \
 	  echo "force-pins-edges: $$run: $${verdict:-no verdict}, status $$status, $${forced:-no} forced cycles checked, $$((SECONDS - start)) s"; \
@@ -369,21 +370,21 @@ force-pins-edges: eco-checkers-present $(PIN_EDGES)
 	echo "force-pins-edges: passed, $(words $(PIN_EDGES_RUNS)) runs"
 
 # Each bad run must stop at the forced-edge assertion first, and the closed gate must be named alone
-force-pins-edges-bad: eco-checkers-present $(PIN_EDGES_RELEASE) $(PIN_EDGES_GATE)
+force-pins-edges-bad: $(PIN_EDGES_MISSING) $(PIN_EDGES_GATE)
 	@failed=""; \
 	for run in $(PIN_EDGES_RUNS); do \
-	  log=$(ECO_BUILD)/force_pins_edges_release_$${run#+test=}.log; \
-	  (cd $(ROOT) && $(PIN_EDGES_RELEASE) $$run +period_ns=$(PERIOD_NS)) > $$log 2>&1; status=$$?; \
+	  log=$(BUILD)/force_pins_edges_missing_$${run#+test=}.log; \
+	  (cd $(ROOT) && $(PIN_EDGES_MISSING) $$run +period_ns=$(PERIOD_NS)) > $$log 2>&1; status=$$?; \
 	  first=$$(grep -m1 'Assertion failed' $$log); \
-	  echo "force-pins-edges-bad: release 1.1's RTL with $$run, status $$status"; \
+	  echo "force-pins-edges-bad: the force term left out, with $$run, status $$status"; \
 	  echo "$${first:-no assertion failed}" | cut -c1-200; \
 	  if [ $$status -ne 0 ] && [[ "$$first" == *".u_spad_pin_idle.sram_clock_forced:"* ]]; then \
 	    echo "force-pins-edges-bad: caught by sram_clock_forced"; \
 	  else \
-	    echo "force-pins-edges-bad: NOT caught by sram_clock_forced (log $$log)"; failed="$$failed release:$$run"; \
+	    echo "force-pins-edges-bad: NOT caught by sram_clock_forced (log $$log)"; failed="$$failed missing:$$run"; \
 	  fi; \
 	done; \
-	log=$(ECO_BUILD)/force_pins_edges_gate_closed_in_window.log; \
+	log=$(BUILD)/force_pins_edges_gate_closed_in_window.log; \
 	(cd $(ROOT) && $(PIN_EDGES_GATE) +bad=gate_closed_in_window $(PIN_EDGES_GATE_RUN) +period_ns=$(PERIOD_NS)) > $$log 2>&1; \
 	status=$$?; first=$$(grep -m1 'Assertion failed' $$log); \
 	echo "force-pins-edges-bad: gate_closed_in_window with $(PIN_EDGES_GATE_RUN), status $$status"; \
@@ -394,10 +395,7 @@ force-pins-edges-bad: eco-checkers-present $(PIN_EDGES_RELEASE) $(PIN_EDGES_GATE
 	  echo "force-pins-edges-bad: NOT caught by sram_clock_forced at bank 5 alone (log $$log)"; failed="$$failed gate_closed_in_window"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "force-pins-edges-bad: FAILED for:$$failed"; exit 1; fi; \
-	echo "force-pins-edges-bad: passed, $(words $(PIN_EDGES_RUNS)) runs on release 1.1's RTL and one closed gate caught"
-
-clean-eco:
-	rm -rf $(ECO_BUILD)
+	echo "force-pins-edges-bad: passed, $(words $(PIN_EDGES_RUNS)) runs without the force term and one closed gate caught"
 
 clean:
 	rm -rf $(BUILD)

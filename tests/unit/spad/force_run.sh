@@ -19,7 +19,7 @@ start=$SECONDS
 status=${PIPESTATUS[0]}
 took=$((SECONDS - start))
 
-# Judge a run on the patched RTL
+# Judge a run that must pass
 if [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" = "BENCH PASS" ] &&
        grep -q '^spad force: PASS' "$log" && ! grep -qE 'Assertion failed|%Error' "$log"; then

@@ -23,7 +23,7 @@ module spad_force_check #(
 );
 
   // The core sees a MODE write from the second clk edge after edge W, in a simulation without
-  // metastability. The bank's enable register takes the bit at the third edge and its gate passes the
+  // metastability. The bank's force register takes the bit at the third edge and its gate passes the
   // fourth, so every SRAM clock follows the bit from exactly the fourth edge, in both directions.
   localparam int MODE_SEEN_EDGE = 2;
   localparam int SRAM_FOLLOW_EDGE = MODE_SEEN_EDGE + 2;

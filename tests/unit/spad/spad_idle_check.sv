@@ -13,8 +13,14 @@ module spad_idle_check #(
   input logic             result_valid,
   input logic             result_ready,
   input logic             bank_write,
+  input logic             mode_force,
   input logic [BANKS-1:0] sram_clk
 );
+
+  // In a simulation without metastability the SRAM clocks follow MODE.clock_gate_force from exactly the
+  // fourth clk edge after edge W, whether it is set or cleared. The SRAM edge at a clk edge is therefore
+  // forced when the bit sampled three edges earlier was 1.
+  localparam int SRAM_FOLLOW_EDGE = 4;
 
   logic armed = 1'b0;
   logic ready_q = 1'b0;
@@ -25,6 +31,10 @@ module spad_idle_check #(
   int quiet_checked = 0;
   int longest_quiet = 0;
   int quiet_edges = 0;
+  int forced_skipped = 0;
+  int clear_run = 0;
+  logic forced = 1'b0;
+  logic [SRAM_FOLLOW_EDGE-2:0] force_samples;
 
   always @(posedge clk) begin
     if (core_reset === 1'b1 && rst_n === 1'b0)
@@ -48,6 +58,9 @@ module spad_idle_check #(
   // Count warps from their transfer to their end: a result transfer, or the bank write of a spill or flush.
   // A cycle is idle when no warp was in flight during it, so the cycle of a last write or transfer is not.
   always @(posedge clk) begin
+    forced = force_samples[SRAM_FOLLOW_EDGE-2] !== 1'b0;
+    force_samples = {force_samples[SRAM_FOLLOW_EDGE-3:0], mode_force};
+
     ready_q <= result_ready === 1'b1;
     if (core_reset === 1'b1 || bank_reset === 1'b1) begin
       in_flight = 0;
@@ -61,23 +74,27 @@ module spad_idle_check #(
       if (bank_write === 1'b1)
         in_flight--;
     end
-    if (quiet_run > longest_quiet)
-      longest_quiet = quiet_run;
+
+    // Report idle runs with the force clear, which are the runs that the rule below judges
+    clear_run = (forced || quiet_run == 0) ? 0 : clear_run + 1;
+    if (clear_run > longest_quiet)
+      longest_quiet = clear_run;
   end
 
-  sram_idle_quiet: assert property (@(negedge clk) disable iff (!armed) quiet_run >= 2 |-> rose == '0)
-    else $error("SRAM clock edge in banks %b after %0d idle cycles", rose, quiet_run);
+  sram_idle_quiet: assert property (@(negedge clk) disable iff (!armed) quiet_run >= 2 && !forced |-> rose == '0)
+    else $error("SRAM clock edge in banks %b after %0d idle cycles with the force clear", rose, quiet_run);
 
   always @(negedge clk) begin
     if (armed && quiet_run >= 2) begin
-      quiet_checked++;
-      quiet_edges += int'(rose != '0);
+      forced_skipped += int'(forced);
+      quiet_checked += int'(!forced);
+      quiet_edges += int'(!forced && rose != '0);
     end
   end
 
   final begin
-    $display("spad idle: %0d idle cycles checked, longest idle run %0d cycles, final run %0d cycles, %0d with an SRAM edge",
-             quiet_checked, longest_quiet, quiet_run, quiet_edges);
+    $display("spad idle: %0d idle cycles checked, %0d skipped under the force, longest idle run %0d cycles, final run %0d cycles, %0d with an SRAM edge",
+             quiet_checked, forced_skipped, longest_quiet, clear_run, quiet_edges);
   end
 
 endmodule
@@ -92,6 +109,7 @@ bind colugo_rsu spad_idle_check u_spad_idle (
   .result_valid  (result_valid),
   .result_ready  (result_ready),
   .bank_write    (out_valid && out_last && out_spill && !stall_column[0] && !tile_reset_q[0]),
+  .mode_force    (u_ring_node.mode[0]),
   .sram_clk      ({u_bank7.u_sram.clk, u_bank6.u_sram.clk, u_bank5.u_sram.clk, u_bank4.u_sram.clk,
                    u_bank3.u_sram.clk, u_bank2.u_sram.clk, u_bank1.u_sram.clk, u_bank0.u_sram.clk})
 );

@@ -44,14 +44,17 @@ module tb_spad_force_pins;
     if (bad_input != "")
       $display("[%0t] MODE.clock_gate_force %0d at edge W", $realtime, bench.dut.u_ring_node.mode[0]);
 
-  // Take the force at the SRAM gates from the bank registers' input, one clk edge before the gates pass it
-  logic gate_force_q = 1'b0;
-  logic gate_forced = 1'b0;
+  // Take the force that the SRAM gates pass at a clk edge from the banks' force registers before that edge
+  logic [7:0] gate_force;
+  logic       gate_forced = 1'b0;
 
-  always @(posedge bench.clk) begin
-    gate_forced = gate_force_q;
-    gate_force_q = bench.dut.clock_gate_force;
-  end
+  assign gate_force = {bench.dut.u_bank7.clock_force_q, bench.dut.u_bank6.clock_force_q,
+                       bench.dut.u_bank5.clock_force_q, bench.dut.u_bank4.clock_force_q,
+                       bench.dut.u_bank3.clock_force_q, bench.dut.u_bank2.clock_force_q,
+                       bench.dut.u_bank1.clock_force_q, bench.dut.u_bank0.clock_force_q};
+
+  always @(posedge bench.clk)
+    gate_forced = gate_force === '1;
 
   // Compare both checks' windows with it in every cycle after the idle check is armed
   int compared = 0;
