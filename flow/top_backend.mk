@@ -15,7 +15,8 @@ TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_R
 # chains restitched after the tree in a short tour of their clock-tree leaves
 TOP_HOLD_DELAY_CELLS ?= 1
 TOP_SCAN_RESTITCH ?= 1
-TOP_HOLD_SETTING = TOP_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS)
+TOP_PORT_HOLD_AT_ROUTES ?= 0
+TOP_HOLD_SETTING = TOP_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) TOP_PORT_HOLD_AT_ROUTES=$(TOP_PORT_HOLD_AT_ROUTES)
 TOP_RESTITCH_SETTING = TOP_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH)
 TOP_RESTITCH_SCRIPT = $(if $(filter 1,$(TOP_SCAN_RESTITCH)),flow/top/scan_restitch.tcl)
 
@@ -24,7 +25,7 @@ TOP_BACKEND_COMMON = flow/top/back_end.tcl flow/corners.tcl $(LAYOUT_OPTIONS) $(
 TOP_BACKEND_ENV = $(call layout_environment,colugo_rsu,$(TOP_BUILD)) FLOW_OUT=$(TOP_HANDOFF) \
     FLOW_TILE_VIEWS=$(TOP_ROUTED_TILE_VIEWS) \
     FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) FLOW_ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) \
-    FLOW_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) FLOW_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH) \
+    FLOW_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) FLOW_PORT_HOLD_AT_ROUTES=$(TOP_PORT_HOLD_AT_ROUTES) FLOW_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH) \
     FLOW_MACRO_LEFS="$(SRAM_LEF) $(TOP_ROUTED_TILE_LEF)" \
     FLOW_MACRO_LIBS="$(SRAM_LIB) $(TOP_ROUTED_TILE_VIEWS)/rsu_tile.SS.lib"
 
@@ -43,7 +44,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 endef
 
 $(eval $(call top_backend_stage,7_clock_tree,top/clock_tree,$(TOP_BUILD)/6_detail_place.odb,$(TOP_HOLD_SETTING) \
-    $(TOP_RESTITCH_SETTING),$(TOP_RESTITCH_SCRIPT)))
+    $(TOP_RESTITCH_SETTING),flow/top/clock_regions.tcl $(TOP_RESTITCH_SCRIPT)))
 $(eval $(call top_backend_stage,8_global_route,top/global_route,$(TOP_BUILD)/7_clock_tree.odb,$(TOP_HOLD_SETTING)))
 $(eval $(call top_backend_stage,9_fill,fill,$(TOP_BUILD)/8_global_route.odb))
 $(eval $(call top_backend_stage,10_detail_route,detail_route,$(TOP_BUILD)/9_fill.odb))
@@ -135,3 +136,23 @@ backend-top: final-top gds-top handoff-views-top
 # Slack, electrical and clock checks of the routed top
 signoff-top-slack: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
 	$(SIGNOFF) run -j $(THREADS) signoff/colugo_rsu.toml --only slack,electrical,clocks --out build/signoff/top-slack
+
+# Clock wire by layer over the tiles, which may carry none on M6 or M7
+CLOCK_WIRE = $(PYTHON_EXE) scripts/clock_wire.py --tile-lef $(TOP_ROUTED_TILE_LEF) --limit-layer M6 --limit-layer M7
+
+.PHONY: clock-wire-top clock-wire-top-bad
+clock-wire-top: $(TOP_HANDOFF)/final.def
+	@$(CLOCK_WIRE) --def $<
+
+# The same check must fail on a copy whose first routed clock net gets an M6 wire across tile 0
+clock-wire-top-bad: $(TOP_HANDOFF)/final.def
+	@$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    x, y = re.search(r"- u_tile0 rsu_tile \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text).groups(); \
+	    wire = "\n      NEW M6 ( %d %d ) ( %d * )" % (int(x) - 1000, int(y) + 60000, int(x) + 40000); \
+	    text = re.sub(r"(\+ USE CLOCK.*?\+ ROUTED [^;]*?)(\s*;)", lambda m: m.group(1) + wire + m.group(2), text, count=1, flags=re.S); \
+	    open(sys.argv[2], "w").write(text)' $< $(TOP_HANDOFF)/clock_wire_doctored.def
+	@if $(CLOCK_WIRE) --def $(TOP_HANDOFF)/clock_wire_doctored.def > $(TOP_HANDOFF)/clock_wire_doctored.log 2>&1; then \
+	    echo "clock-wire-top-bad: the check passed a doctored layout"; exit 1; \
+	else \
+	    grep 'FAIL' $(TOP_HANDOFF)/clock_wire_doctored.log; echo "clock-wire-top-bad: the check fails as it must"; \
+	fi

@@ -159,12 +159,185 @@ proc even_tile_pins {tiles label update} {
         }
         $buffer swapMaster [[ord::get_db] findMaster $best]
         uplevel #0 $update
+
+        # Put further buffers in front where the best size leaves the pin early
+        set chain [delay_chain [$buffer findITerm A] $latest [$tile getName]_clock_delay_[string map {" " _} $label] \
+            $update [$tile getName]/clk]
         set_dont_touch [get_cells [$buffer getName]]
-        lappend changed $buffer
-        puts [format "clock tree: %s, %s clock pin %.1f ps before the latest, %s %s, now %.1f ps" $label \
-            [$tile getName] $gap [expr {$added ? "delayed by a" : "its buffer now a"}] $best $best_error]
+        lappend changed $buffer {*}$chain
+        puts [format "clock tree: %s, %s clock pin %.1f ps before the latest, %s %s and %d more, now %.1f ps" $label \
+            [$tile getName] $gap [expr {$added ? "delayed by a" : "its buffer now a"}] $best [llength $chain] \
+            [expr {$latest - [arrival [$tile getName]/clk]}]]
     }
     return $changed
+}
+
+# Clock nets stay on M2 to M5, which every tile blocks, so that no clock wire crosses a tile and none runs
+# beside the tile's wires in its M6 stripes. The tree is built under that limit, so its estimates already
+# lead each clock wire round the tiles through the bands and channels.
+set clock_net_layers M2-M5
+
+# Nets of the clock network: from each clock port through buffers, inverters and clock gates
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue {}
+    foreach port {clk ring_clk} {
+        lappend queue [$block findNet $port]
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[regexp {^(BUF|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    dict values $found
+}
+
+# Hold every clock net to the clock layers
+proc keep_clock_layers {} {
+    set nets {}
+    foreach net [clock_network_nets] {
+        lappend nets [get_nets [$net getName]]
+    }
+    set_net_routing -layers $::clock_net_layers $nets
+    puts "clock layers: [llength $nets] clock nets kept on $::clock_net_layers"
+}
+
+# Put buffers in front of a pin, one at a time, each of the size that brings the arrival at the pin, or at
+# the pin named last, nearest the target, until it comes within the window of it. Each buffer stands at the pin's cell and is kept
+# from repair. The script in update times each try.
+proc delay_chain {iterm target name update {pin_name ""}} {
+    set block [ord::get_db_block]
+    set added {}
+    if {$pin_name eq ""} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    while {[llength $added] < $::delay_chain_limit} {
+        set before [expr {$target - [arrival $pin_name]}]
+        if {$before <= $::delay_window} break
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tile_delay_cells 0]] \
+            ${name}_[expr {[llength $added] + 1}]]
+        set net [odb::dbNet_create $block [$buffer getName]_net]
+        $net setSigType CLOCK
+        set feed [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $feed
+        uplevel #0 $update
+        set best ""
+        foreach cell $::tile_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set error [expr {abs($target - [arrival $pin_name])}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        # Take the buffer out again where even its best size leaves the pin further from the target
+        if {$best_error >= $before} {
+            $iterm disconnect
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            $iterm connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            uplevel #0 $update
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        uplevel #0 $update
+        lappend added $buffer
+        set iterm [$buffer findITerm A]
+    }
+    foreach buffer $added {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+    return $added
+}
+
+# Clock latency inside the tile by its view, the max_clock_tree_path of its clock pin at an input slew
+proc tile_clock_latency {lib slew} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "tile latency: no max_clock_tree_path in $lib"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index]} {
+        error "tile latency: no index of $template in $lib"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+        set low [lindex $slews [expr {$i - 1}]]
+        set high [lindex $slews $i]
+        if {$slew <= $high || $i == [llength $slews] - 1} {
+            set share [expr {($slew - $low) / double($high - $low)}]
+            set first [lindex $delays [expr {$i - 1}]]
+            return [expr {$first + $share * ([lindex $delays $i] - $first)}]
+        }
+    }
+}
+
+# Whether a wire between two points, in um, can run as an L round no tile: the clock keeps to layers that
+# every tile blocks, so a wire whose two L shapes both cross a tile must detour further than its estimate
+proc clear_path {x1 y1 x2 y2} {
+    if {![info exists ::tile_boxes_um]} {
+        set units [expr {double([[ord::get_db_block] getDefUnits])}]
+        set ::tile_boxes_um {}
+        foreach tile [instances_of $::tile_master] {
+            set box [$tile getBBox]
+            lappend ::tile_boxes_um [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+                [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+        }
+    }
+    foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+        lassign $corner xc yc
+        set clear 1
+        foreach segment [list [list $x1 $y1 $xc $yc] [list $xc $yc $x2 $y2]] {
+            lassign $segment ax ay bx by
+            foreach box $::tile_boxes_um {
+                lassign $box left bottom right top
+                if {max($ax, $bx) > $left && min($ax, $bx) < $right && max($ay, $by) > $bottom && min($ay, $by) < $top} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Extract the routed wires and give them to the timer at every corner
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef $::build/timing.spef
+    write_spef $spef
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 # Port buffers
@@ -177,10 +350,22 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 55
 set clock_max_skew 20
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+
+# The root buffer stands just inside the clock port, so that the port sees one pin and no wire
+set root_offset 2.0
 
 # The tile clock pins must arrive within 20 ps of each other. The builder has left one of them 34 ps ahead of
 # the others, so a pin more than the window early gets an LVT buffer in front.
 set tile_pin_window 10.0
+
+# Input slew at a tile clock pin, at which the tile's view gives its clock latency
+set tile_pin_slew 30.0
+
+# Reach from a tile clock pin to the clk net that feeds it, inside the corridor west of the tile
+set tile_feed_reach 200.0
+set delay_window 5.0
+set delay_chain_limit 12
 set tile_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -220,6 +405,17 @@ proc sram_gate {sram} {
 # 0.6 ns more inside, and to the top's clock gates and scan flops
 set scan_enable_max_delay 1900
 
+# Options of the hold repairs, which the layout tool's hooks in the tools folder may set
+set hold_repair_options {}
+
+# Take the layout tool's hooks for routed edits and repair from the tools folder
+proc source_repair_hooks {} {
+    if {![info exists ::env(FLOW_ROUTED_REPAIR)] || $::env(FLOW_ROUTED_REPAIR) eq ""} {
+        error "repair: no hook for routed edits and repair is given"
+    }
+    uplevel #0 [list source $::env(FLOW_ROUTED_REPAIR)]
+}
+
 # Repair after the tree, with the tile's margins
 set setup_margin 10
 set hold_margin 5
@@ -238,14 +434,23 @@ proc flow_setting {name} {
     return $value
 }
 
-# Run a hold repair, with the delay cells free if the build asks for them
-proc repair_hold {script} {
+# Run a hold repair, with the delay cells free if the build asks for them. Where the build repairs port
+# hold on extracted wires only, a repair before routing leaves the paths from the input ports alone.
+proc repair_hold {script {ports 1}} {
     set free [flow_setting FLOW_HOLD_DELAY_CELLS]
+    set later [expr {!$ports && [flow_setting FLOW_PORT_HOLD_AT_ROUTES]}]
     if {$free} {
         unset_dont_use $::hold_delay_cells
         puts "hold repair: delay cells free"
     }
+    if {$later} {
+        set_false_path -hold -from [all_inputs]
+        puts "hold repair: input ports left to the routed repair"
+    }
     uplevel 1 $script
+    if {$later} {
+        reset_path -hold -from [all_inputs]
+    }
     if {$free} {
         set_dont_use $::hold_delay_cells
     }

@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 set_estimate_rc
 set_layers
 apply_tool_options
+source_repair_hooks
 set block [ord::get_db_block]
 
 # Buffer the ports, so that every switching port meets a cell of the top's own
@@ -32,11 +33,12 @@ foreach sram [$block getInsts] {
 detailed_placement
 puts "clock tree: [llength $srams] SRAM clock gates taken off clk"
 
-# Build the trees of clk and ring_clk. The tiles' models give their clock latency, so the builder balances
+# Build the trees of clk and ring_clk under the clock layers. The tiles' models give their clock latency, so the builder balances
 # the top's registers against the tile registers behind each tile clock pin.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew
+keep_clock_layers
+source flow/top/clock_regions.tcl
 detailed_placement
+keep_clock_layers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -109,6 +111,8 @@ foreach round {1 2 3} {
                 lassign [[$driver getInst] getLocation] driver_x driver_y
                 set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
                 if {$distance > $reach} continue
+                if {![clear_path [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
+                    [expr {$x / double($units)}] [expr {$y / double($units)}]]} continue
                 set error [expr {abs([arrival [[$driver getInst] getName]/Y] + [dict get $tap through] - $target)}]
                 if {$choice eq "" || $error < $choice_error} {
                     set choice $net
@@ -188,6 +192,8 @@ foreach gate $port_gates {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
         if {$distance > $sram_tap_reach} continue
+        if {![clear_path [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
+            [expr {$x / double($units)}] [expr {$y / double($units)}]]} continue
         set driven [arrival [[$driver getInst] getName]/Y]
         if {$driven > $before - $port_gate_lead / 2} continue
         set error [expr {abs($driven - $aim)}]
@@ -208,6 +214,7 @@ foreach gate $port_gates {
 }
 detailed_placement
 global_connect
+keep_clock_layers
 
 # Restitch the clk chains by tree leaf, if the build asks for it
 if {[flow_setting FLOW_SCAN_RESTITCH]} {
@@ -223,7 +230,7 @@ report_corners "tree, before repair"
 # Repair slew and load, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold {repair_timing -hold -hold_margin $hold_margin}
+repair_hold {repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options} 0
 detailed_placement
 check_placement -verbose
 

@@ -5,7 +5,9 @@ source flow/top/back_end.tcl
 load_corners 7_clock_tree
 set_estimate_rc
 set_layers
+keep_clock_layers
 apply_tool_options
+source_repair_hooks
 
 # Read the constraints on wire estimates. The port budgets take as reference the register nearest the mean
 # arrival when they are read, and on a session without parasitics that register can lie far from it.
@@ -32,7 +34,7 @@ report_corners "global route, before repair"
 # Repair on the routed estimates, then route the nets that moved
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold {repair_timing -hold -hold_margin $hold_margin}
+repair_hold {repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options} 0
 set congestion $reports/congestion_after_repair.rpt
 file delete -force $congestion
 global_route -start_incremental

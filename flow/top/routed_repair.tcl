@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/top/back_end.tcl
 load_corners 10_detail_route
 set_layers
+keep_clock_layers
 apply_tool_options
 
 set reports $build/reports
@@ -11,16 +12,13 @@ file mkdir $reports
 
 # Extract before the constraints are read, as sign-off does, so that the port budgets take their reference
 # register on the real wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing
 read_tree_constraints
 free_scan_enable
 report_corners "routed repair, before"
 
 # Take the routed edits and the repair from the layout tool's hooks in the tools folder
-if {![info exists ::env(FLOW_ROUTED_REPAIR)] || $::env(FLOW_ROUTED_REPAIR) eq ""} {
-    error "routed repair: no hook for routed edits and repair is given"
-}
-source $::env(FLOW_ROUTED_REPAIR)
+source_repair_hooks
 
 # Even out the tile clock pins and the SRAM gates' taps again on the extracted wires, which move the pins by up to
 # 25 ps against the placement's estimates that the tree was built on
@@ -72,7 +70,7 @@ filler_placement [lsearch -all -inline $fill_cells FILLER*]
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing
 read_tree_constraints
 free_scan_enable
 report_corners "routed repair, after"
