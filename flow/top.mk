@@ -50,7 +50,7 @@ $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),2_scan_swap,scan_swap,$(TOP_BU
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),3_power_grid,top/power_grid,$(TOP_BUILD)/2_scan_swap.odb,$(TOP_ENV)))
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),4_global_place,top/global_place,$(TOP_BUILD)/3_power_grid.odb,$(TOP_ENV)))
 $(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),5_scan_stitch,scan_stitch,$(TOP_BUILD)/4_global_place.odb,$(TOP_ENV)))
-$(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),6_detail_place,top/detail_place,$(TOP_BUILD)/5_scan_stitch.odb,$(TOP_ENV)))
+$(eval $(call stage_rules,colugo_rsu,$(TOP_BUILD),6_detail_place,top/detail_place,$(TOP_BUILD)/5_scan_stitch.odb flow/eco/spares.tcl,$(TOP_ENV)))
 
 # Timing report, picture and floorplan figures after placement
 $(TOP_BUILD)/7_report.key: $(TOP_BUILD)/6_detail_place.odb FORCE

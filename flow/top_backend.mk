@@ -3,11 +3,12 @@
 TOP_HANDOFF ?= build/colugo_rsu
 SDC_SHIFT_colugo_rsu = constraints/colugo_rsu.shift.sdc
 
-# The routed tile's hand-off. Its files are stamped but never made from here, because as prerequisites they
+# The routed tile's hand-off: release 1.2's tile, which the tile's flow and its spare stage build (make
+# backend-tile eco-tile). Its files are stamped but never made from here, because as prerequisites they
 # would pull the tile's back end into this build folder, which then writes the hand-off again.
-TOP_ROUTED_TILE_VIEWS ?= build/rsu_tile/views
-TOP_ROUTED_TILE_GDS ?= build/rsu_tile/final.gds
-TOP_ROUTED_TILE_ACCESS ?= build/rsu_tile/access
+TOP_ROUTED_TILE_VIEWS ?= build/eco/rsu_tile/views
+TOP_ROUTED_TILE_GDS ?= build/eco/rsu_tile/final.gds
+TOP_ROUTED_TILE_ACCESS ?= build/eco/rsu_tile/access
 TOP_ROUTED_TILE_LEF = $(TOP_ROUTED_TILE_ACCESS)/rsu_tile.lef
 TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_ROUTED_TILE_VIEWS)/rsu_tile.$(corner).lib)
 
@@ -15,7 +16,10 @@ TOP_ROUTED_TILE_FILES = $(TOP_ROUTED_TILE_LEF) $(foreach corner,SS TT FF,$(TOP_R
 # chains restitched after the tree in a short tour of their clock-tree leaves
 TOP_HOLD_DELAY_CELLS ?= 1
 TOP_SCAN_RESTITCH ?= 1
-TOP_PORT_HOLD_AT_ROUTES ?= 0
+# Hold of the input ports is repaired on extracted wires alone: repaired before routing, on estimates that put
+# the operand registers' clock too late, they ended +15 to +55 ps at FF with 3,896 hold buffers, and +2 to
+# +19 ps with 1,405 when left to the routed repair (r19, runs 8 and 9)
+TOP_PORT_HOLD_AT_ROUTES ?= 1
 TOP_HOLD_SETTING = TOP_HOLD_DELAY_CELLS=$(TOP_HOLD_DELAY_CELLS) TOP_PORT_HOLD_AT_ROUTES=$(TOP_PORT_HOLD_AT_ROUTES)
 TOP_RESTITCH_SETTING = TOP_SCAN_RESTITCH=$(TOP_SCAN_RESTITCH)
 TOP_RESTITCH_SCRIPT = $(if $(filter 1,$(TOP_SCAN_RESTITCH)),flow/top/scan_restitch.tcl)
@@ -47,7 +51,7 @@ $(eval $(call top_backend_stage,7_clock_tree,top/clock_tree,$(TOP_BUILD)/6_detai
     $(TOP_RESTITCH_SETTING),flow/top/clock_regions.tcl $(TOP_RESTITCH_SCRIPT)))
 $(eval $(call top_backend_stage,8_global_route,top/global_route,$(TOP_BUILD)/7_clock_tree.odb,$(TOP_HOLD_SETTING)))
 $(eval $(call top_backend_stage,9_fill,fill,$(TOP_BUILD)/8_global_route.odb))
-$(eval $(call top_backend_stage,10_detail_route,detail_route,$(TOP_BUILD)/9_fill.odb))
+$(eval $(call top_backend_stage,10_detail_route,top/detail_route,$(TOP_BUILD)/9_fill.odb))
 $(eval $(call top_backend_stage,11_routed_repair,top/routed_repair,$(TOP_BUILD)/10_detail_route.odb,$(TOP_HOLD_SETTING)))
 $(eval $(call top_backend_stage,12_final,top/final,$(TOP_BUILD)/11_routed_repair.odb))
 
@@ -137,8 +141,8 @@ backend-top: final-top gds-top handoff-views-top
 signoff-top-slack: $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
 	$(SIGNOFF) run -j $(THREADS) signoff/colugo_rsu.toml --only slack,electrical,clocks --out build/signoff/top-slack
 
-# Clock wire by layer over the tiles, which may carry none on M6 or M7
-CLOCK_WIRE = $(PYTHON_EXE) scripts/clock_wire.py --tile-lef $(TOP_ROUTED_TILE_LEF) --limit-layer M6 --limit-layer M7
+# Clock wire by layer over the tiles, which may carry none on M6 or M7, and none above M5 anywhere
+CLOCK_WIRE = $(PYTHON_EXE) scripts/clock_wire.py --tile-lef $(TOP_ROUTED_TILE_LEF) --limit-layer M6 --limit-layer M7 --top-layer M5
 
 .PHONY: clock-wire-top clock-wire-top-bad
 clock-wire-top: $(TOP_HANDOFF)/final.def

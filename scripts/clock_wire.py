@@ -17,6 +17,7 @@ def parse_args():
     parser.add_argument("--guide-inset", type=float, default=0.6,
                         help="guides only: how far inside a tile's edge a guide's centre line must lie to count, in um, "
                              "since a gcell on the edge holds the wire beside the tile")
+    parser.add_argument("--top-layer", help="highest layer that a clock wire may use anywhere; the script fails on wire above it")
     parser.add_argument("--allow-um", type=float, default=0.0,
                         help="clock wire over the tiles on a limited layer that pin access may take, in um")
     return parser.parse_args()
@@ -213,6 +214,15 @@ def main():
             failed = True
         else:
             print("clock wire: PASS %.1f um of clock %s over the tiles (%.1f um allowed)" % (crossing, layer, args.allow_um))
+    if args.top_layer:
+        limit = int(re.sub(r"\D", "", args.top_layer))
+        above = {layer: length for layer, length in total.items() if int(re.sub(r"\D", "", layer) or 0) > limit}
+        if above:
+            print("clock wire: FAIL clock wire above %s: %s" % (args.top_layer,
+                  ", ".join("%s %.1f um" % item for item in sorted(above.items()))))
+            failed = True
+        else:
+            print("clock wire: PASS no clock wire above %s" % args.top_layer)
     if missing and not args.guides:
         failed = True
     sys.exit(1 if failed else 0)

@@ -4,7 +4,7 @@ include tools/own_tools.mk
 
 FLAT_ROUTED_BUILD ?= build/own/flat_timing
 FLAT_ROUTED_TOP ?= build/colugo_rsu
-FLAT_ROUTED_TILE_VIEWS ?= build/rsu_tile/views
+FLAT_ROUTED_TILE_VIEWS ?= build/eco/rsu_tile/views
 FLAT_ROUTED_TOP_NETLIST ?= $(FLAT_ROUTED_TOP)/colugo_rsu.v
 FLAT_ROUTED_TOP_SPEF ?= $(FLAT_ROUTED_TOP)/colugo_rsu.spef
 FLAT_ROUTED_TILE_NETLIST ?= $(FLAT_ROUTED_TILE_VIEWS)/rsu_tile.v

@@ -5,7 +5,7 @@ include tools/own_tools.mk
 OWN_BUILD ?= build/own
 OWN_TILE_BUILD ?= $(TILE_BUILD)
 OWN_TOP_BUILD ?= $(TOP_BUILD)
-OWN_TILE_VIEWS ?= build/rsu_tile/views
+OWN_TILE_VIEWS ?= build/eco/rsu_tile/views
 THREADS ?= 4
 PYTHON ?= python3
 
@@ -18,6 +18,7 @@ OWN_SKEW_TOP_DB ?= $(OWN_TOP_HANDOFF)/final.odb
 OWN_SKEW_TOP_SPEF_slow ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
 OWN_SKEW_TOP_SPEF_fast ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
 OWN_POWER_TOP_SPEF ?= $(OWN_TOP_HANDOFF)/colugo_rsu.spef
+OWN_SKEW_TILE_DB ?= build/eco/flow/rsu_tile/11_final.odb
 endif
 
 # Netlists: the routed tile, and the top of the chosen stage

@@ -2,10 +2,11 @@ include = ["signoff/colugo_rsu.limits.toml", "signoff/colugo_rsu.power.toml"]
 design = "designs/colugo_rsu.json"
 patience = 4
 
+# The tile is release 1.2's routed tile with its spares (make backend-tile eco-tile)
 [vars]
-tile_views = "build/rsu_tile/views"
-tile_access = "build/rsu_tile/access"
-tile_gds = "build/rsu_tile/final.gds"
+tile_views = "build/eco/rsu_tile/views"
+tile_access = "build/eco/rsu_tile/access"
+tile_gds = "build/eco/rsu_tile/final.gds"
 
 [files]
 synth = "build/flow/colugo_rsu/synth/synth.v"

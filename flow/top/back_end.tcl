@@ -25,6 +25,11 @@ proc arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
+# Rising slew at a pin at the slow corner, in ps
+proc pin_slew {pin} {
+    get_property [get_pins $pin] slew_max_rise
+}
+
 # Mean, least and greatest arrival over a list of pins
 proc spread {pins} {
     set values {}
@@ -144,6 +149,7 @@ proc even_tile_pins {tiles label update} {
         foreach cell $::tile_delay_cells {
             $buffer swapMaster [[ord::get_db] findMaster $cell]
             uplevel #0 $update
+            if {[pin_slew [$tile getName]/clk] > $::clock_pin_slew_limit} continue
             set error [expr {abs([arrival [$tile getName]/clk] - $latest)}]
             if {$error < $best_error} {
                 set best $cell
@@ -235,8 +241,8 @@ proc delay_chain {iterm target name update {pin_name ""}} {
         set net [odb::dbNet_create $block [$buffer getName]_net]
         $net setSigType CLOCK
         set feed [$iterm getNet]
-        lassign [[$iterm getInst] getLocation] x y
-        $buffer setLocation $x $y
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         $iterm disconnect
         $iterm connect $net
@@ -244,16 +250,18 @@ proc delay_chain {iterm target name update {pin_name ""}} {
         [$buffer findITerm A] connect $feed
         uplevel #0 $update
         set best ""
+        set best_error $before
         foreach cell $::tile_delay_cells {
             $buffer swapMaster [[ord::get_db] findMaster $cell]
+            if {[pin_slew $pin_name] > $::clock_pin_slew_limit} continue
             set error [expr {abs($target - [arrival $pin_name])}]
             if {$best eq "" || $error < $best_error} {
                 set best $cell
                 set best_error $error
             }
         }
-        # Take the buffer out again where even its best size leaves the pin further from the target
-        if {$best_error >= $before} {
+        # Take the buffer out again where even its best size leaves the pin no nearer the target
+        if {$best eq ""} {
             $iterm disconnect
             [$buffer findITerm A] disconnect
             [$buffer findITerm Y] disconnect
@@ -330,6 +338,51 @@ proc clear_path {x1 y1 x2 y2} {
     return 0
 }
 
+# Take out clock buffers whose output drives nothing, which the tree builder can leave behind
+proc remove_idle_clock_buffers {} {
+    set removed 0
+    foreach net [clock_network_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set loads 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+                [$inst findITerm A] disconnect
+                $iterm disconnect
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+    }
+    puts "clock tree: $removed clock buffers without a load taken out"
+}
+
+# Keep the built tree as it stands: repair neither sizes nor swaps its buffers, whose flavour and sizes the
+# tree was balanced with, and the trunk and taps stay where they were legalized
+proc hold_clock_tree {} {
+    set held 0
+    foreach net [clock_network_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set_dont_touch [get_cells [$inst getName]]
+            incr held
+            if {[regexp {^clock_(trunk|tap)_} [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+            }
+        }
+    }
+    puts "clock tree: $held clock buffers held from repair"
+}
+
 # Extract the routed wires and give them to the timer at every corner
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -351,6 +404,7 @@ set clock_wire_layer M5
 set clock_max_slew 55
 set clock_max_skew 20
 set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_barred_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL INV*_ASAP7_75t_R INV*_ASAP7_75t_SL}
 
 # The root buffer stands just inside the clock port, so that the port sees one pin and no wire
 set root_offset 2.0
@@ -365,6 +419,11 @@ set tile_pin_slew 30.0
 # Reach from a tile clock pin to the clk net that feeds it, inside the corridor west of the tile
 set tile_feed_reach 200.0
 set delay_window 5.0
+
+# A delay buffer may leave at most this slew at SS on the pin that it times. A BUFx2 in front of a tile clock
+# pin gave 56 to 63 ps, which slowed the tile's own tree and took 16 ps off a path inside a tile in flat
+# timing (r19, run 8).
+set clock_pin_slew_limit 40.0
 set delay_chain_limit 12
 set tile_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -448,12 +507,36 @@ proc repair_hold {script {ports 1}} {
         puts "hold repair: input ports left to the routed repair"
     }
     uplevel 1 $script
+
+    # Taking the false paths off the inputs takes the constraints' own hold exceptions on the reset and scan
+    # enable ports too, so the constraints are read again
     if {$later} {
-        reset_path -hold -from [all_inputs]
+        unset_path_exceptions -hold -from [all_inputs]
+        read_tree_constraints
+        free_scan_enable
     }
     if {$free} {
         set_dont_use $::hold_delay_cells
     }
+}
+
+# Sign-off reads the layout flat, and its mean clock arrival counts the tiles' registers, which at FF come
+# earlier against the top's registers than at SS. Its port reference at FF then sits about 11 ps earlier
+# than this session's, and ports repaired here to the bare margin missed hold by up to 6.5 ps flat (r19,
+# run 10). The routed repair therefore pads the core inputs against a minimum input delay this much lower.
+set port_reference_shift 12.0
+
+# The constraints hold the tiles' scan outputs at 0, since each tile gates them with scan_en. With the scan
+# enable free for repair they are freed as well, so that the chains from a tile into the top's registers
+# get hold repair: one of them missed hold by 6.1 ps at FF in flat shift timing (r19, run 11).
+proc free_tile_scan_outputs {} {
+    unset_case_analysis [get_pins u_tile*/scan_out*]
+}
+
+proc lower_input_minimum {} {
+    set inputs [concat $::operand_inputs $::result_inputs $::core_scan_inputs]
+    set_input_delay {*}$::core_outside -min [expr {-$::port_reference_shift}] $inputs
+    puts "routed repair: core inputs repaired against a minimum input delay of -$::port_reference_shift ps"
 }
 
 # Repair on extracted wires, with what sign-off asks and a little in hand. Setup keeps 15 ps, because flat

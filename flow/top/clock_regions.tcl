@@ -57,13 +57,19 @@ proc clock_region {iterm} {
     return "${corridor}_$half"
 }
 
-# Build the gated trees and the ring clock's tree first
+# Build trees on nets, with LVT buffers alone: given only the buffer list, the builder still took SLVT cells,
+# up to BUFx24, for the clusters of the gated trees (r19, runs 10 and 11), so the other flavours are barred
+# while it runs
 proc build_trees {nets label} {
+    set_dont_use $::clock_barred_cells
     clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
         -max_slew $::clock_max_slew -max_skew $::clock_max_skew -clk_nets $nets
+    unset_dont_use $::clock_barred_cells
+    set_dont_use $::dont_use
     puts "clock regions: $label built on [llength $nets] nets"
 }
 
+# Gated trees and the ring clock's tree first
 set gated {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue

@@ -212,9 +212,11 @@ foreach gate $port_gates {
         [arrival [$gate getName]/CLK] [expr {$before - [arrival [$gate getName]/CLK]}] [$choice getName]]
     set_dont_touch [get_cells [$gate getName]]
 }
+remove_idle_clock_buffers
 detailed_placement
 global_connect
 keep_clock_layers
+hold_clock_tree
 
 # Restitch the clk chains by tree leaf, if the build asks for it
 if {[flow_setting FLOW_SCAN_RESTITCH]} {

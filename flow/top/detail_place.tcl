@@ -52,6 +52,40 @@ if {$wrong} {
     error "scan_en: $wrong enable pins see the inverted enable"
 }
 
+# Add spare clusters with the design, as release 1.2 patched them in: in the west band, the bank gaps and the
+# east band between the bands, and in the south and north bands, on the same grids. The spare script locks
+# the placed cells, so that only the spares take free sites.
+source flow/eco/spares.tcl
+set units [expr {double([$block getDefUnits])}]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $units}}] \
+    core_left core_bottom core_right core_top
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [[$inst getMaster] getName] [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+        [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+}
+set tile_boxes [lsort -real -index 1 [lsearch -all -inline -index 0 $macro_boxes $tile_master]]
+set sram_boxes [lsort -real -index 1 [lsearch -all -inline -index 0 $macro_boxes $sram_master]]
+set rows_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes { lindex $box 2 }]]
+set rows_top [tcl::mathfunc::max {*}[lmap box $tile_boxes { lindex $box 4 }]]
+set tile_lefts [lsort -real -unique [lmap box $tile_boxes { lindex $box 1 }]]
+set tile_rights [lsort -real -unique [lmap box $tile_boxes { lindex $box 3 }]]
+set sram_lefts [lsort -real -unique [lmap box $sram_boxes { lindex $box 1 }]]
+set sram_rights [lsort -real -unique [lmap box $sram_boxes { lindex $box 3 }]]
+set strips [list [list $core_left $rows_bottom [lindex $tile_lefts 0] $rows_top]]
+foreach right $tile_rights left $sram_lefts {
+    lappend strips [list $right $rows_bottom $left $rows_top]
+}
+lappend strips [list [lindex $sram_rights end] $rows_bottom $core_right $rows_top]
+set bands [list [list $core_left $core_bottom $core_right $rows_bottom] [list $core_left $rows_top $core_right $core_top]]
+set spares [add_spares spare_ {30 50} $strips $spare_mix]
+incr spares [add_spares spare_ {60 20} $bands $spare_mix]
+puts "spares: $spares spare and tie cells added"
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

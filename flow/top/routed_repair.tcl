@@ -62,6 +62,8 @@ free_scan_enable
 report_corners "routed repair, after the clock edits"
 
 # Repair setup and hold and reroute
+lower_input_minimum
+free_tile_scan_outputs
 repair_hold repair_on_routes
 
 # Fill the gaps that the edits and the repair left in the rows, since a gap cuts the n-well off its taps.
