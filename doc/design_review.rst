@@ -533,3 +533,101 @@ release 2.0 section was reviewed.
        fail with the force term left out, with the force on ``ce_in``,
        and with the force a cycle early or late; ``make sram-access`` and
        ``sram-access-bad`` (in CI)
+
+The plan's release 2.0 section was then reviewed by a reviewer with no part
+in it, against the requirements and run r19's layouts. Rows 40 to 50 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Leaving the input ports out of the hold repairs before routing
+       called a command that the layout tool lacks and stopped the tree
+       stage; the tool's own command to take the exception off takes the
+       constraints' hold exceptions on the reset and scan enable ports too.
+     - Medium
+     - The exception is taken off with the timer's command for it and the
+       constraints are read again at once.
+     - r19 runs 10 and 11 (the setting on by default)
+   * - 41
+     - The routed repair evened the tile clock pins only towards the
+       latest pin, which left the tile registers about 20 ps behind the
+       top's mean; flat timing then started every port 15.4 ps later than
+       the top's own timing, and its worst setup was +1.0 ps (run 8).
+     - Low
+     - A delay buffer may leave at most 40 ps of slew at the pin that it
+       times, so no weak buffer slows a tile's tree, and flat timing runs
+       on every layout. The aim of the routed evening is not changed.
+     - r19 run 10: tile clock pins 9.2 ps apart, flat setup +18.8 ps
+   * - 42
+     - The root buffer stood 90.9 um from the ``clk`` port in the final
+       layout: a repair moved it after the tree stage.
+     - Low
+     - The trunk and tap buffers are fixed in place once legalized.
+     - r19 run 10: root 2.2 um from the port in the final DEF
+   * - 43
+     - The SRAM clock lead is aimed against the mean top register, but the
+       bank's own ``held_word_q`` registers launch into the SRAM too and
+       set its hold: bank 7 had +2.2 ps at FF, with no lead left after
+       pessimism removal.
+     - Low
+     - None yet. Hold into the SRAMs is met and reported at the final
+       stage; the aim against the launching registers is open.
+     - Open; final stage's SRAM hold figure
+   * - 44
+     - No spares are placed at the top in release 2.0's flow.
+     - Low
+     - None yet: a spare stage after detailed placement, with release
+       1.2's kind, share and grid, is open.
+     - Open
+   * - 45
+     - Detailed routing did not hold the clock to M2 to M5 (four M6
+       segments of 0.096 um beside the south tiles), and the check failed
+       only on wire over the tiles.
+     - Low
+     - The top's detailed routing stage applies the clock layers, and the
+       check fails on any clock wire above M5.
+     - ``make clock-wire-top`` and ``clock-wire-top-bad``
+   * - 46
+     - The tree builder took SLVT cells, up to ``BUFx24``, for all 548
+       cluster buffers of the gated trees, against the LVT clock tree.
+     - Low
+     - The builder is given the LVT clock buffers for every level, and the
+       built tree is held from repair.
+     - r19 run 11
+   * - 47
+     - The south tiles' delay buffers stood at the tile's origin, 59.6 um
+       below the clock pin, so their nets ran to the band and back.
+     - Low
+     - A delay buffer is placed at the box of the pin that it drives.
+     - r19 run 10
+   * - 48
+     - One leaf clock buffer of a region tree drove nothing.
+     - Low
+     - Clock buffers without a load are taken out after the gates are
+       hung on their taps.
+     - r19 run 10: one buffer taken out
+   * - 49
+     - The link and port budgets leave out derate on the unshared clock
+       paths (about 23 ps on the worst tile-to-top path, about 43 ps on
+       port paths, which get no pessimism removal), and insertion delay
+       grew by about 75 ps against release 1.1.
+     - Low
+     - The plan states the insertion delay and the derate on port paths;
+       flat timing, which counts both, runs on every layout.
+     - ``doc/plan.rst``, Release 2.0
+   * - 50
+     - The section cited runs and figures that had no record, ten regions
+       where one half had no sink, and a flat skew read on release 1.1's
+       tile database.
+     - Low
+     - Run record r19 gives every run; the section is corrected; flat skew
+       reads release 1.2's tile database.
+     - ``runs/r19-release-2.0-layouts.rst``

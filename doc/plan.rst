@@ -844,6 +844,203 @@ patched DEF with one register moved by a site, on one with a spare's output
 wired to a tie net, and on flags with one spare that is not dont_touch
 (``make eco-tile-check-bad``).
 
+Release 2.0
+-----------
+
+Release 2.0 lays the top out again from its RTL, with release 1.2's change
+in ``rtl/``. The tile is release 1.2's routed tile with its spares, views
+and abstract, built as before by the tile's flow and its spare stage
+(``make backend-tile eco-tile``). The top keeps its outline, the tile and
+bank places, the rows and the grids (``make stripe-check-top``). This
+section gives what changes at the top. Figures come from the layouts of
+run r19, whose record lists each run.
+
+The force register
+~~~~~~~~~~~~~~~~~~
+
+Each bank registers ``MODE.clock_gate_force`` in a flop of its own,
+``clock_force_q``, and ORs it with the enable register and
+``held_valid_q`` in front of the SRAM clock gate. The enable register takes
+the access terms alone, as in release 1.1, so the operand-pin path through
+the accept term into it has no gate for the force (review row 39). The
+force reaches the SRAM clock at the fourth ``clk`` edge after the ring
+write's edge W, as in release 1.2, and ``ce_in`` is unchanged.
+
+Clock distribution under the layer limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock net of the top is held to M2 to M5 (``set_net_routing
+-layers`` on every net from ``clk`` and ``ring_clk`` through buffers,
+inverters and clock gates, in each back-end stage from the tree to the
+routed repair). The tiles block M1 to M5, so no clock wire can cross a
+tile, and none runs in a tile's M6 stripes. Release 1.1 had 936 um of clock
+M6 over the tiles.
+
+A tree built on ordinary estimates and then routed under that limit
+fails, because its wires detour round the tiles: with release 1.1's tree
+the limit gave 656 ps of setup skew and -358.7 ps of setup at SS at global
+route (r19, run 2). So the tree is built in pieces whose wires have a
+route through the bands and channels no longer than the estimate:
+
+1. Each clock gate's own tree, and the ring clock's tree, first. Each
+   gate's registers lie in one band or one corridor.
+2. The ungated sinks of ``clk`` (clock gates, ungated registers) in
+   regions: five corridors, split at the tile centres (the west band, the
+   three strips between the tile columns with their bank gaps and SRAMs,
+   and the strip east of the last column with the east band), each in a
+   north and a south half at the middle of the channel between the rows. A
+   half with no sink gets no tap, so the layout has nine regions (the west
+   band's south half holds only a tile clock pin). Each region gets a tap
+   buffer in the middle channel at its corridor's centre (x 17.9, 92.3,
+   170.5, 248.7 and 336.4 um, y 137.7 um) and its own tree below it. A
+   region is a corridor with the piece of band above or below it, so a
+   wire inside it runs up the corridor and along the band.
+3. The trunk, built by the flow: a root buffer at the ``clk`` port, a
+   buffer halfway along the middle channel, one at its centre, one for the
+   west and one for the east corridors, and one at each corridor's centre,
+   ten ``BUFx16f`` in the middle channel, fixed in place once legalized.
+   The tree builder's own trunk for the taps went back and forth along the
+   channel on small buffers and reached the taps at 288 to 493 ps (r19,
+   run 6).
+4. Each region is delayed at its tap, by buffers, until the mean arrival
+   of its registers at SS meets the latest region's within about one
+   buffer's step (5 to 20 ps).
+5. Each tile clock pin hangs on its corridor's trunk net, or an earlier
+   trunk net where that comes too late, and is delayed by buffers placed at
+   the pin up to the mean register arrival less the tile's own clock
+   latency (197.6 ps at SS at a 30 ps input slew, the
+   ``max_clock_tree_path`` of the tile's view). From a trunk buffer in the
+   middle channel the wire runs along the channel and up the corridor to
+   the pin on the tile's west edge.
+6. The SRAM clock gates and the operand slots' gates are hung on taps as
+   in release 1.1, but only on a net whose driver has an L-shaped way to
+   the gate round every tile.
+7. Clock buffers without a load are taken out, and every clock buffer is
+   then held from repair, so that the tree keeps the LVT cells and sizes
+   that it was balanced with. The tree builder is given only LVT buffers.
+
+A delay buffer may leave at most 40 ps of slew at SS at the pin that it
+times. The routed repair evens out the tile clock pins again on the
+extracted wires, and may add a buffer in front of a pin's delay buffer
+where a smaller size is not enough. The top's detailed routing keeps the
+clock layers too, and ``make clock-wire-top`` fails on any clock wire over
+a tile on M6 or M7 and on any clock wire above M5.
+
+.. list-table:: Aims and r19 run 13 at the final stage (SS unless given)
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Aim
+     - r19 run 13
+   * - Clock wire over the tiles, every layer
+     - 0, pin access aside
+     - 0.1 um (M4 pin access), none above M5
+   * - Tile clock pins
+     - within 20 ps
+     - 260.1 to 269.5 ps (9.3 ps)
+   * - SRAM clock lead over the mean top register
+     - about 40 ps
+     - 30.8 to 42.8 ps (21.1 to 39.6 ps at FF)
+   * - Flat skew, both levels
+     - at most 100 ps
+     - 72.0 ps (SS), 66.5 ps (FF)
+   * - Root buffer from the ``clk`` port
+     - about 10 um
+     - 2.2 um
+
+The clock comes later than in release 1.1: the top's registers at SS span
+416.4 to 476.4 ps (335.0 to 388.6 ps in r16) and the tile clock pins
+260.1 to 269.5 ps (188.9 to 200.4 ps), about 75 ps more, because the tree
+now runs on M2 to M5 and round the tiles. The 5% derate on the clock paths
+that a tile register and a top register do not share is about 23 ps on the
+worst path across a tile boundary, and a port path, which shares no clock
+path with its reference register, carries about 43 ps of derate at SS.
+Flat timing, which counts both, is run on every layout.
+
+The SRAM clock lead is aimed against the mean top register, but the bank's
+own ``held_word_q`` registers launch into the SRAM as well and set its hold
+(review row 43). Hold into the SRAMs at FF is +8.1 ps in run 13; an aim
+against the launching registers is open.
+
+Input-port hold
+~~~~~~~~~~~~~~~
+
+Release 1.1's operand ports ended 15 to 20 ps past their hold need at FF,
+with 2,677 hold buffers on input-port paths (r16). Two causes hold in
+release 2.0's flow too. The tree stage and global route judge port hold
+on estimates that put the operand registers' clock later against the
+ports' reference register than extraction does, so they pad for a need
+that the routed layout does not have, and no later stage takes a buffer
+out: with them, the ports ended +15.2 ps worst and +32.5 ps median at FF
+with 3,896 hold buffers (r19, run 8). And a hold repair that pads ends
+which already meet its margin overshoots by a delay cell's step. So the
+hold repairs before routing leave the input ports out
+(``TOP_PORT_HOLD_AT_ROUTES=1``, the default), and every hold repair pads
+no end that already meets its margin (``tools/routed_repair.tcl``).
+
+Sign-off reads the layout flat, and its mean clock arrival counts the
+tiles' registers, which come earlier against the top's registers at FF than
+at SS. Its port reference at FF then sits about 11 ps earlier than the
+top's own, and ports repaired to the bare margin missed hold by up to
+6.5 ps flat (r19, run 10). The routed repair therefore repairs the core
+inputs against a minimum input delay 12 ps lower than the constraints'.
+In run 13 the operand ports end +15.1 ps worst and +21.1 ps median at FF
+by the top's own timing, about 3 and 9 ps by the flat reference, with
+2,273 hold buffers on operand port paths.
+
+With the scan enable free for repair, the tiles' scan outputs, which the
+constraints hold at 0, are freed too, so that chains from a tile into the
+top's registers get hold repair (one missed by 6.1 ps in flat shift timing,
+r19, run 11).
+
+Timing on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair's own timing read no wires in release 1.1: its
+extraction reached the timer only through a parasitics file, which only
+the final stage wrote and read. Its evening of the tile clock pins and the
+SRAM taps therefore ran on wireless timing. Each extraction in that stage
+now writes the parasitics and reads them for every corner. The final
+stage's setup then differs from sign-off's by the extraction alone:
++29.4 ps against +41.3 ps at SS on release 1.1's top, with hold within
+0.2 ps at every corner. Sign-off's extraction read into the flow's timer
+gives sign-off's figures within 0.4 ps.
+
+Spares and the east band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's detailed placement stage adds release 1.2's spare clusters with
+the design: 42 clusters of 13 cells, 546 cells in all, in the west band,
+the bank gaps and the east band between the bands on a 30 by 50 um grid,
+and in the south and north bands on a 60 by 20 um grid. The regions are
+found from the tile and SRAM boxes. Every spare is LVT, tied low by its
+cluster's tie cell, ``dont_touch``, off scan (they come after the chains
+are stitched) and off the clock tree, and named ``spare_``. In run 13 every
+spare stands within 1.84 um of its grid point.
+
+The east band (30.8 um by 272.7 um) holds the pass sequencer, about 780
+registers and 8% of its area in logic, most of it beside tile 7, the east
+corridor's clock and spares. The rest stays free, because the outline was
+fixed at RTL freeze and the bands share what the four columns leave.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+``scripts/repair_breakdown.tcl`` counts every buffer that the flow added,
+by the step that added it and the class of net that it drives. On release
+1.1's top the electrical repair's 13,226 buffers are 3,402 on the
+broadcasts from the top to all eight tiles, 2,657 on tile outputs (mostly
+the results to the south band), 2,634 on tile links, 3,624 on the top's own
+nets, 538 on ``scan_en`` (14.2 mm of net) and the rest on scan chains,
+resets, ports and SRAM pins. Most are 15 to 45 um apart, as the tool's
+spacing rules ask, and over 3,000 of them sit on wires that cross a tile
+in its stripes. The broadcasts and ``scan_en`` reach every tile by design.
+The results of the north row could collect in the middle channel instead
+of running to the south band, and the links that pass a bank could run in
+the channel. Neither is in release 2.0's floorplan, which keeps the tile
+and bank places, so the count stays about the same (13,563 in run 13).
+
 Reference
 ---------
 

@@ -339,3 +339,33 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 7,426 and 8 SRAMs, 8 tiles
      - 50,520
+   * - `r19 <r19-release-2.0-layouts.rst>`_
+     - colugo_rsu
+     - experiment, run 2: release 1.1's tree with every clock net held to M2 to M5, global route (not adopted)
+     - -358.7 (before repair), -312.7 (after)
+     - n/a
+     - -301.1 (FF, before repair)
+     - 1
+     - n/a
+     - n/a
+     - n/a
+   * - `r19 <r19-release-2.0-layouts.rst>`_
+     - colugo_rsu
+     - run 8: clock tree in corridor regions under the M2 to M5 limit, final stage (flow figures)
+     - +16.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - `r19 <r19-release-2.0-layouts.rst>`_
+     - colugo_rsu
+     - run 13: release 2.0 layout with ports repaired on extracted wires and spares, final stage (flow figures; flat +18.3 / +2.4)
+     - +23.3
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,444.5 and 8 SRAMs, 8 tiles
+     - 49,053
