@@ -58,7 +58,6 @@ clean-flow:
 -include scripts/flat_timing.mk
 -include tests/xprop/xprop.mk
 -include tests/formal/formal.mk
--include scripts/handoff.mk
 -include scripts/pin_table.mk
 
 # Continuous integration: model, sign-off function checks, tile flow, equivalence and early sign-off
@@ -68,8 +67,11 @@ ci:
 -include scripts/own_checks.mk
 -include scripts/power_report.mk
 
-# Engineering change after release 1.1 (eco/)
--include eco/eco.mk
+# Release 1.2's tile, which release 2.0 keeps: release 1.1's routed tile with spare cells, made by the
+# tile's spare stage in build/eco, and the own checks and hand-off of release 2.0
+ECO_BUILD ?= build/eco
+-include flow/eco/tile.mk
+-include scripts/release_checks.mk
 
 # Full build of both levels to GDS, their sign-off and the project's own checks, outside CI
 .PHONY: signoff

@@ -62,20 +62,18 @@ which the top times both modes. ``make handoff`` stops if the tile views
 that the top's flow read differ from this build's, or if the tile GDS that
 the top merged differs from the delivered one.
 
-Release 1.2 and its spare cells
--------------------------------
+Spare cells
+-----------
 
-Release 1.2 is an engineering change on release 1.1's layouts (see the
-plan's section on it). ``make handoff-eco`` collects its views in
-``build/handoff_eco``, with the same files as above for each level and a
-spare list, ``spares.csv``, which gives each spare and tie cell by name,
-cell and placement (x and y of its origin in um). ``make handoff`` still
-delivers release 1.1 in ``build/handoff``.
-
-In release 1.2's release run (r18), ``make handoff-eco`` delivered 30 files
-(both levels' views and both spare lists), every SDC passing its checks, and
-its manifest names commit f3518fa. The top of that delivery is not signed
-off at the release bars (mutants, see the README).
+From release 2.0 ``make handoff`` delivers the tile of release 1.2, which
+is release 1.1's routed tile with its spare cells (``make eco-tile``), and
+the top built on it, whose spares are placed with the design. Each level's
+folder also holds a spare list, ``spares.csv``, which gives each spare and
+tie cell by name, cell and placement (x and y of its origin in um).
+Releases 1.1 and 1.2 are delivered from their own commits (589f466 and
+f3518fa). In release 1.2's release run (r18), ``make handoff-eco``
+delivered 30 files (both levels' views and both spare lists), every SDC
+passing its checks, and its manifest names commit f3518fa.
 
 The spares stand in clusters of twelve cells and one ``TIELOx1``, all
 named ``spare_CLUSTER_KIND_INDEX``, with every input on the cluster's tie

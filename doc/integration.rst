@@ -359,6 +359,17 @@ level and group, to ``build/own/power_report/power.txt`` and ``power.csv``.
 the routed tile by purpose, with the hold buffers by where their chains start
 and end, in ``build/own/cell_breakdown``.
 
+Release 2.0
+-----------
+
+Release 2.0 is in progress and not delivered: its top is laid out again on
+release 1.2's tile, with a clock tree that crosses no tile and a clock that
+reaches the top's registers about 75 ps later than in release 1.1 (see the
+plan's release 2.0 section and run r19). Its pins, outline, tile and grid
+are release 1.2's. The figures in this document are release 1.1's unless
+they say otherwise, and will be given again from release 2.0's release
+run.
+
 Release 1.2
 -----------
 

@@ -590,9 +590,11 @@ SLVT after its first synthesis (``make synth-top``).
 Engineering change of release 1.2
 ---------------------------------
 
-Release 1.2 changes release 1.1 as a released layout is changed. The RTL in
-``rtl/`` and the layout scripts stay as they were, so that ``make handoff``
-still rebuilds release 1.1's databases in ``build/rsu_tile`` and
+Release 1.2 changes release 1.1 as a released layout is changed. This
+section describes it as built at its commit (f3518fa); release 2.0 keeps
+its tile stage and folds its RTL change into ``rtl/`` (see Release 2.0).
+There the RTL in ``rtl/`` and the layout scripts stay as they were, so that
+``make handoff`` still rebuilds release 1.1's databases in ``build/rsu_tile`` and
 ``build/colugo_rsu`` (tile final DEF MD5 ``05cdbc09ae657de29f6fb13f03170009``,
 top ``3be817047839a85790a884be15125a5b``). The change is a patch in
 ``eco/``, which ``make eco-rtl`` applies to a copy in ``build/eco/src``, and

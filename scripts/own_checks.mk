@@ -172,7 +172,7 @@ power-ratio-bad: $(OWN_CELL_MODEL_FILE)
 # Cells of the placed and routed layouts by purpose, with the hold buffers by where their chains run
 BREAKDOWN_DIR ?= $(OWN_BUILD)/cell_breakdown
 BREAKDOWN_DATABASES ?= top_placed:$(TOP_BUILD)/6_detail_place.odb top_routed:$(TOP_BUILD)/12_final.odb \
-    tile_routed:$(TILE_BUILD)/11_final.odb
+    tile_routed:build/eco/rsu_tile/final.odb
 .PHONY: cell-breakdown
 cell-breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)

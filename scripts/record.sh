@@ -2,33 +2,20 @@
 # Write the main figures of both levels into runs/signoff.csv, for release runs to be held to. The tile's
 # run ends before the top's starts, because the top's power counts each tile with its own run's power.
 # RECORD_ONLY_TILE and RECORD_ONLY_TOP limit a level to the checks whose figures a change has moved, as
-# groups or checks for 'signoff run --only'; empty runs the level whole. Release 1.2, the engineering
-# change, is recorded under the same level names as release 1.1; RELEASE=1.1 records release 1.1.
-# Commit runs/signoff.csv afterwards.
+# groups or checks for 'signoff run --only'; empty runs the level whole. It records release 2.0, the top on
+# release 1.2's tile; releases 1.1 and 1.2 are recorded from their own commits. Commit runs/signoff.csv
+# afterwards.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
-RELEASE=${RELEASE:-1.2}
-case "$RELEASE" in
-    1.1)
-        targets=(backend-tile place-top backend-top)
-        tile_config=signoff/rsu_tile.toml
-        top_config=signoff/colugo_rsu.toml
-        outputs=build/signoff
-        ;;
-    1.2)
-        targets=(backend-tile place-top backend-top eco-tile eco-top)
-        tile_config=signoff/eco/rsu_tile.toml
-        top_config=signoff/eco/colugo_rsu.toml
-        outputs=build/signoff/eco
-        ;;
-    *)
-        echo "record: RELEASE is $RELEASE, not 1.1 or 1.2"
-        exit 2
-        ;;
-esac
+RELEASE=2.0
+targets=(backend-tile eco-tile place-top backend-top)
+tile_config=signoff/eco/rsu_tile.toml
+top_config=signoff/colugo_rsu.toml
+tile_out=build/signoff/eco/rsu_tile
+top_out=build/signoff/colugo_rsu
 
 echo "record: release $RELEASE"
 make THREADS="$THREADS" "${targets[@]}"
@@ -43,6 +30,6 @@ record_level() {
     grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log"
 }
 
-record_level "$tile_config" "$outputs/rsu_tile" "${RECORD_ONLY_TILE:-}"
-record_level "$top_config" "$outputs/colugo_rsu" "${RECORD_ONLY_TOP:-}"
+record_level "$tile_config" "$tile_out" "${RECORD_ONLY_TILE:-}"
+record_level "$top_config" "$top_out" "${RECORD_ONLY_TOP:-}"
 git diff --stat -- runs/signoff.csv

@@ -6,15 +6,9 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 
-# Release to sign off: 1.2, the change on release 1.1's layouts, or 1.1 alone
-RELEASE=${RELEASE:-1.2}
-case "$RELEASE" in
-    1.1 | 1.2) ;;
-    *)
-        echo "signoff-all: RELEASE is $RELEASE, not 1.1 or 1.2"
-        exit 2
-        ;;
-esac
+# Release 2.0: the top laid out on release 1.2's tile. Releases 1.1 and 1.2 are signed off from their own
+# commits (589f466 and f3518fa), whose RTL and scripts built them.
+RELEASE=2.0
 
 LOGS=build/signoff_all
 rm -rf "$LOGS"
@@ -61,75 +55,41 @@ feed_points_current() {
     echo "feed points: the committed list matches the floorplan"
 }
 
-if [ "$RELEASE" = 1.1 ]; then
-    # Lane tile: layout to GDS and views
-    step tile-layout make THREADS="$THREADS" backend-tile
+# Lane tile: release 1.1's layout to GDS and views, then the spare stage on it
+step tile-layout make THREADS="$THREADS" backend-tile
+step tile-spares make THREADS="$THREADS" eco-tile
 
-    # Sign off the tile while the top is laid out against its views. The top's run starts only after the
-    # tile's has ended, because the top's levels, power and IR checks read the tile's report.
-    step tile-signoff signoff_level signoff/rsu_tile.toml build/signoff/rsu_tile &
-    tile_signoff=$!
-    step top-layout make THREADS="$THREADS" place-top backend-top
-    step top-feed-points feed_points_current
-    wait "$tile_signoff"
+# Sign off the tile while the top is laid out. The top's run starts only after the tile's has ended,
+# because the top's levels, power and IR checks read the tile's report.
+step tile-signoff signoff_level signoff/eco/rsu_tile.toml build/signoff/eco/rsu_tile &
+tile_signoff=$!
+step top-layout make THREADS="$THREADS" place-top backend-top
+step top-feed-points feed_points_current
+wait "$tile_signoff"
 
-    # Top sign-off, with the project's own checks on the final netlists and layouts beside it
-    step top-signoff signoff_level signoff/colugo_rsu.toml build/signoff/colugo_rsu &
-    top_signoff=$!
-    ROUTED="OWN_TOP_STAGE=routed"
-    step scan-shift-tile make THREADS="$THREADS" scan-shift-tile
-    step scan-shift-top make THREADS="$THREADS" scan-shift-top SCAN_TOP_NETLIST=build/colugo_rsu/colugo_rsu.v \
-        SCAN_TOP_TILE_NETLIST=build/rsu_tile/views/rsu_tile.v
-    step stripes make stripe-check-top
-    step stripes-bad make stripe-check-top-bad
-    step spad-gates make -C tests/unit/spad all
-    step xprop make xprop
-    step xprop-final make xprop-final
-    step slvt-share make "$ROUTED" slvt-share
-    step flat-skew make THREADS="$THREADS" "$ROUTED" flat-skew
-    step power-ratio make THREADS="$THREADS" "$ROUTED" power-ratio
-    step flat-timing make THREADS="$THREADS" flat-timing-routed
-    step cell-breakdown make cell-breakdown
-    step power-report make THREADS="$THREADS" power-report
-    step handoff make THREADS="$THREADS" handoff
-    wait "$top_signoff"
-else
-    # Lane tile: release 1.1's layout to GDS and views, then the change's spares on it
-    step tile-layout make THREADS="$THREADS" backend-tile
-    step tile-eco make THREADS="$THREADS" eco-tile
-
-    # Sign off the changed tile while the top is laid out and changed. The top's run starts only after the
-    # tile's has ended, because the top's levels, power and IR checks read the tile's report.
-    step tile-signoff signoff_level signoff/eco/rsu_tile.toml build/signoff/eco/rsu_tile &
-    tile_signoff=$!
-    step top-layout make THREADS="$THREADS" place-top backend-top
-    step top-feed-points feed_points_current
-    step top-eco make THREADS="$THREADS" eco-top
-    wait "$tile_signoff"
-
-    # Top sign-off, with the project's own checks on the changed netlists and layouts beside it. The
-    # floorplan is release 1.1's, so the stripe check reads it as before. The SRAM clock gate tests run on the
-    # patched RTL, and their eco target runs eco-all as well.
-    step top-signoff signoff_level signoff/eco/colugo_rsu.toml build/signoff/eco/colugo_rsu &
-    top_signoff=$!
-    step scan-shift-tile make THREADS="$THREADS" scan-shift-eco-tile
-    step scan-shift-top make THREADS="$THREADS" scan-shift-eco-top
-    step stripes make stripe-check-top
-    step stripes-bad make stripe-check-top-bad
-    step spad-gates make -C tests/unit/spad eco
-    step xprop make xprop-eco
-    step xprop-final make xprop-final-eco
-    step slvt-share make slvt-share-eco
-    step flat-skew make THREADS="$THREADS" flat-skew-eco
-    step power-ratio make THREADS="$THREADS" power-ratio-eco
-    step flat-timing make THREADS="$THREADS" flat-timing-eco
-    step cell-breakdown make cell-breakdown-eco
-    step power-report make THREADS="$THREADS" power-report-eco
-    step handoff make THREADS="$THREADS" handoff-eco
-    step eco-tile-check make eco-tile-check
-    step eco-tile-check-bad make eco-tile-check-bad
-    wait "$top_signoff"
-fi
+# Top sign-off, with the project's own checks on the final netlists and layouts beside it
+step top-signoff signoff_level signoff/colugo_rsu.toml build/signoff/colugo_rsu &
+top_signoff=$!
+step scan-shift-tile make THREADS="$THREADS" scan-shift-release-tile
+step scan-shift-top make THREADS="$THREADS" scan-shift-release-top
+step stripes make stripe-check-top
+step stripes-bad make stripe-check-top-bad
+step clock-wire make clock-wire-top
+step clock-wire-bad make clock-wire-top-bad
+step spad-gates make -C tests/unit/spad all
+step sram-access make sram-access
+step xprop make xprop
+step xprop-final make xprop-final
+step slvt-share make slvt-share-release
+step flat-skew make THREADS="$THREADS" flat-skew-release
+step power-ratio make THREADS="$THREADS" power-ratio-release
+step flat-timing make THREADS="$THREADS" flat-timing-release
+step cell-breakdown make cell-breakdown-release
+step power-report make THREADS="$THREADS" power-report-release
+step handoff make THREADS="$THREADS" handoff
+step eco-tile-check make eco-tile-check
+step eco-tile-check-bad make eco-tile-check-bad
+wait "$top_signoff"
 
 echo "signoff-all: summary"
 sed 's/^/  /' "$RESULTS"

@@ -30,6 +30,7 @@ model = ["sim/fakeram_256x128.sv"]
 name = "rsu_tile"
 lef = "$tile_access/rsu_tile.lef"
 gds = "$tile_gds"
+report = "build/signoff/eco/rsu_tile/report.json"
 lib = { slow = "$tile_views/rsu_tile.SS.lib", typical = "$tile_views/rsu_tile.TT.lib", fast = "$tile_views/rsu_tile.FF.lib" }
 
 # Asynchronous inputs

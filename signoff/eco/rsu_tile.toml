@@ -1,4 +1,4 @@
-# Release 1.2: spare cells added to release 1.1's routed tile
+# Tile of releases 1.2 and 2.0: spare cells added to release 1.1's routed tile
 include = "signoff/rsu_tile.limits.toml"
 design = "designs/rsu_tile.json"
 

@@ -53,7 +53,7 @@ xprop-tile-stitched: $(TILE_BUILD)/5_scan_stitch.odb $(XPROP_CELL_MODELS)
 
 # Final netlists of the top and the tile, as routed
 XPROP_FINAL_TOP ?= build/colugo_rsu/colugo_rsu.v
-XPROP_FINAL_TILE ?= build/rsu_tile/views/rsu_tile.v
+XPROP_FINAL_TILE ?= build/eco/rsu_tile/views/rsu_tile.v
 .PHONY: xprop-final
 xprop-final: $(XPROP_CELL_MODELS)
 	@test -f $(XPROP_FINAL_TOP) && test -f $(XPROP_FINAL_TILE) || { echo "xprop: the final netlists are missing"; exit 1; }
@@ -61,13 +61,3 @@ xprop-final: $(XPROP_CELL_MODELS)
 	    $(XPROP_MODELS) tests/xprop/xprop_tb.sv
 	@$(call xprop_verdict,$(XPROP_BUILD)/final/xprop_tb.log)
 
-# Final netlists of the engineering change
-XPROP_ECO_BUILD ?= build/xprop_eco
-XPROP_ECO_FINAL_TOP ?= build/eco/colugo_rsu/colugo_rsu.v
-XPROP_ECO_FINAL_TILE ?= build/eco/rsu_tile/views/rsu_tile.v
-.PHONY: xprop-final-eco
-xprop-final-eco: $(XPROP_CELL_MODELS)
-	@test -f $(XPROP_ECO_FINAL_TOP) && test -f $(XPROP_ECO_FINAL_TILE) || { echo "xprop: the ECO's final netlists are missing"; exit 1; }
-	@tools/xprop.sh $(XPROP_ECO_BUILD)/final xprop_tb $(XPROP_ECO_FINAL_TOP) $(XPROP_ECO_FINAL_TILE) $(XPROP_CELL_MODELS) \
-	    $(XPROP_MODELS) tests/xprop/xprop_tb.sv
-	@$(call xprop_verdict,$(XPROP_ECO_BUILD)/final/xprop_tb.log)

@@ -1,7 +1,7 @@
-# Hand-off views of release 1.2, run as make -f scripts/handoff_eco.mk handoff
+# Hand-off views of release 2.0, run as make -f scripts/handoff_release.mk handoff
 
-# This make reads the ECO's outputs and holds none of the layout rules, so that no view of the change can be
-# made again from release 1.1's databases. A missing view stops it with "No rule to make target".
+# This make reads the layouts and holds none of the layout rules, so that no view can be made again from
+# another build's databases. A missing view stops it with "No rule to make target".
 SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -11,19 +11,20 @@ include flow/platform.mk
 SDC_FUNC_rsu_tile = constraints/rsu_tile.func.sdc
 SDC_SHIFT_rsu_tile = constraints/rsu_tile.shift.sdc
 
-# Sources of the delivery. They are set with override, so that a HANDOFF or TOP_HANDOFF given to the calling
-# make cannot point this delivery back at release 1.1.
+# Sources of the delivery: release 1.2's tile with its spares, and the top built on it. They are set with
+# override, so that a HANDOFF given to the calling make cannot point the delivery at release 1.1's tile.
 ECO_BUILD ?= build/eco
-DELIVERY ?= build/handoff_eco
-DELIVERY_SCRATCH ?= build/h_handoff_eco
+RELEASE_TOP_HANDOFF ?= build/colugo_rsu
+DELIVERY ?= build/handoff
+DELIVERY_SCRATCH ?= build/h_handoff
 override HANDOFF = $(ECO_BUILD)/rsu_tile
 override HANDOFF_VIEWS = $(HANDOFF)/views
 override HANDOFF_ACCESS = $(HANDOFF)/access
-override TOP_HANDOFF = $(ECO_BUILD)/colugo_rsu
+override TOP_HANDOFF = $(RELEASE_TOP_HANDOFF)
 override TOP_VIEWS = $(TOP_HANDOFF)/views
 override TOP_ACCESS = $(TOP_HANDOFF)/access
 
-# The tile views that the top's ECO read, as flow/eco/top.mk gives them
+# The tile views that the top's flow read, as flow/top_backend.mk gives them
 override TOP_ROUTED_TILE_VIEWS = $(ECO_BUILD)/rsu_tile/views
 override TOP_ROUTED_TILE_GDS = $(ECO_BUILD)/rsu_tile/final.gds
 override TOP_ROUTED_TILE_LEF = $(ECO_BUILD)/rsu_tile/access/rsu_tile.lef
