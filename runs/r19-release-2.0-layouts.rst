@@ -216,8 +216,8 @@ Not done, or open
   passed, mutants 26 of 30 and 19 of 20 by the locked bench alone,
   survivors 1 and 26, the FP32 identity of an empty element, answered in
   tests/mutants/README.rst).
-- ``make signoff`` and ``make record`` on this commit still run release
-  1.2's scripts, whose RTL patch no longer applies to ``rtl/``.
+- No ``make record`` and no release run of release 2.0 were made in this
+  record; runs/signoff.csv still holds release 1.2's figures.
 - The SRAM clock lead is aimed against the mean register, not against the
   bank's own launching registers (review row 43).
 - Operand port hold is within 5 ps of the margin for the median port by
