@@ -981,11 +981,13 @@ hold repairs before routing leave the input ports out
 (``TOP_PORT_HOLD_AT_ROUTES=1``, the default), and every hold repair pads
 no end that already meets its margin (``tools/routed_repair.tcl``).
 
-Sign-off reads the layout flat, and its mean clock arrival counts the
-tiles' registers, which come earlier against the top's registers at FF than
+Flat timing across the hierarchy (``make flat-timing-routed``, one of the
+project's own sign-off checks) counts the tiles' registers in its mean
+clock arrival, and at FF they come earlier against the top's registers than
 at SS. Its port reference at FF then sits about 11 ps earlier than the
-top's own, and ports repaired to the bare margin missed hold by up to
-6.5 ps flat (r19, run 10). The routed repair therefore repairs the core
+top's own, which sign-off's slack check also takes, since it times the
+tiles by their views, and ports repaired to the bare margin missed hold by
+up to 6.5 ps flat (r19, run 10). The routed repair therefore repairs the core
 inputs against a minimum input delay 12 ps lower than the constraints'.
 In run 13 the operand ports end +15.1 ps worst and +21.1 ps median at FF
 by the top's own timing, about 3 and 9 ps by the flat reference, with

@@ -120,6 +120,47 @@ flat-skew``) on run 13 with release 1.2's tile::
     flat skew: PASS slow clk: 33712 sinks, 404.4 to 476.4 ps (u_bank0.u_sram/clk to u_bank2.g_fill[0].word_q[74]$_DFF_P_/CLK), skew 72.0 ps, limit 100 ps
     flat skew: PASS fast clk: 33712 sinks, 245.8 to 312.3 ps (u_bank0.u_sram/clk to u_bank2.g_fill[0].word_q[74]$_DFF_P_/CLK), skew 66.5 ps, limit 100 ps
 
+Sign-off's slack and electrical checks on run 13
+------------------------------------------------
+
+``make final-top gds-top`` in main's build folder gave run 13's final DEF
+to the byte (MD5 ``0d9288191f424518c30cf5d3ddf4fd27``), and ``signoff run
+signoff/colugo_rsu.toml --only slack,electrical,clocks`` read it::
+
+    PASS  electrical   13 of 13 items passed, 792 s
+    PASS  slack        36 of 36 items passed, 792 s
+            note: timed by the project's Liberty views as given, not flat: rsu_tile
+
+.. list-table:: Worst slack by sign-off against the flow's final stage (func, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Sign-off setup
+     - Flow setup
+     - Sign-off hold
+     - Flow hold
+   * - SS
+     - +35.7
+     - +23.3
+     - +7.5
+     - +8.2
+   * - TT
+     - +146.8
+     - +151.9
+     - +3.3
+     - +3.6
+   * - FF
+     - +194.5
+     - +199.8
+     - +2.4
+     - +2.4
+
+Hold agrees within 0.7 ps at every corner. Setup differs by 12.4 ps at SS,
+as in release 1.1 (+29.4 against +41.3 ps): sign-off extracts with the
+open extractor and the flow with the layout tool's own, and sign-off's
+extraction read into the flow's timer gave sign-off's figures within 0.4 ps
+on release 1.1's top.
+
 Against the releases
 --------------------
 
@@ -171,7 +212,7 @@ electrical and clock checks only (below).
    * - Operand port hold at FF, worst / median (top's own timing)
      - +19.3 / +25.0 ps
      - the same
-     - +15.1 / +21.1 ps, of which 12 ps stand for sign-off's flat reference
+     - +15.1 / +21.1 ps, of which 12 ps stand for flat timing's earlier reference
    * - Electrical-repair buffers
      - 13,226
      - 13,226
@@ -206,7 +247,7 @@ reports timed without wires, because its extraction reached the timer
 only through a parasitics file that the stage never wrote (runs 3 to 5).
 And the input ports were padded at the tree and at global route on
 estimates that put their registers' clock too late, then again by
-sign-off's flat reference being earlier than the top's own (runs 8 to 11).
+flat timing's port reference being earlier than the top's own (runs 8 to 11).
 
 Not done, or open
 -----------------
@@ -221,5 +262,5 @@ Not done, or open
 - The SRAM clock lead is aimed against the mean register, not against the
   bank's own launching registers (review row 43).
 - Operand port hold is within 5 ps of the margin for the median port by
-  sign-off's flat reference only as an estimate (the top's own figure less
+  flat timing's reference only as an estimate (the top's own figure less
   12 ps); no per-port flat report was made.

@@ -520,7 +520,7 @@ proc repair_hold {script {ports 1}} {
     }
 }
 
-# Sign-off reads the layout flat, and its mean clock arrival counts the tiles' registers, which at FF come
+# Flat timing across the hierarchy counts the tiles' registers in its mean clock arrival, and at FF they come
 # earlier against the top's registers than at SS. Its port reference at FF then sits about 11 ps earlier
 # than this session's, and ports repaired here to the bare margin missed hold by up to 6.5 ps flat (r19,
 # run 10). The routed repair therefore pads the core inputs against a minimum input delay this much lower.
