@@ -8,14 +8,18 @@ set_layers
 set reports $build/reports
 file mkdir $reports
 # Stop on a gap in the constraints. The timer also notes here that the straps and the tied links of the
-# first tiles reach inside a timing model, which is expected at the top and is not a gap.
+# first tiles reach inside a timing model, which is expected at the top and is not a gap, and lists the
+# spare flops, whose clock pins are tied low, as unclocked; a list of spares alone is not a gap either.
 check_setup -verbose > $reports/check_setup.rpt
-set gaps [lsearch -all -inline -not -regexp [split [string trim [exec cat $reports/check_setup.rpt]] \n] {^$|STA-3793}]
+set lines [split [string trim [exec cat $reports/check_setup.rpt]] \n]
+set spare_clocks [llength [lsearch -all -regexp $lines {^\s+spare_\d+_dffhqn_\d+/CLK$}]]
+set gaps [lsearch -all -inline -not -regexp $lines {^$|STA-3793|^\s+spare_\d+_dffhqn_\d+/CLK$}]
+set gaps [lsearch -all -inline -not -exact $gaps "Warning: There are $spare_clocks unclocked register/latch pins."]
 if {[llength $gaps]} {
     puts [join [lrange $gaps 0 19] \n]
     error "constraints: check_setup reports gaps, see $reports/check_setup.rpt"
 }
-puts "constraints: check_setup is clean but for tied model inputs"
+puts "constraints: check_setup is clean but for tied model inputs and $spare_clocks spare flops"
 
 # Write the netlist and the parasitic estimate for flat timing with the tiles
 write_verilog $build/6_detail_place.v
