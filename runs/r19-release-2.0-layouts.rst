@@ -120,8 +120,8 @@ flat-skew``) on run 13 with release 1.2's tile::
     flat skew: PASS slow clk: 33712 sinks, 404.4 to 476.4 ps (u_bank0.u_sram/clk to u_bank2.g_fill[0].word_q[74]$_DFF_P_/CLK), skew 72.0 ps, limit 100 ps
     flat skew: PASS fast clk: 33712 sinks, 245.8 to 312.3 ps (u_bank0.u_sram/clk to u_bank2.g_fill[0].word_q[74]$_DFF_P_/CLK), skew 66.5 ps, limit 100 ps
 
-Sign-off's slack and electrical checks on run 13
-------------------------------------------------
+Sign-off's slack, electrical and clock checks on run 13
+-------------------------------------------------------
 
 ``make final-top gds-top`` in main's build folder gave run 13's final DEF
 to the byte (MD5 ``0d9288191f424518c30cf5d3ddf4fd27``), and ``signoff run
@@ -130,6 +130,8 @@ signoff/colugo_rsu.toml --only slack,electrical,clocks`` read it::
     PASS  electrical   13 of 13 items passed, 792 s
     PASS  slack        36 of 36 items passed, 792 s
             note: timed by the project's Liberty views as given, not flat: rsu_tile
+    PASS  clocks       16 of 16 items passed, 2039 s
+    figures: period_ns=0.889 setup_slack_ns=0.035726 hold_slack_ns=0.002353
 
 .. list-table:: Worst slack by sign-off against the flow's final stage (func, ps)
    :header-rows: 1
@@ -167,7 +169,7 @@ Against the releases
 Release 1.1's and 1.2's figures are from r16, r17 and r18. Run 13's come
 from the flow's stage logs, the project's own checks named above and
 ``scripts/repair_breakdown.tcl``; sign-off was run on it for its slack,
-electrical and clock checks only (below).
+electrical and clock checks only (above).
 
 .. list-table::
    :header-rows: 1
