@@ -362,13 +362,28 @@ and end, in ``build/own/cell_breakdown``.
 Release 2.0
 -----------
 
-Release 2.0 is in progress and not delivered: its top is laid out again on
-release 1.2's tile, with a clock tree that crosses no tile and a clock that
-reaches the top's registers about 75 ps later than in release 1.1 (see the
-plan's release 2.0 section and run r19). Its pins, outline, tile and grid
-are release 1.2's. The figures in this document are release 1.1's unless
-they say otherwise, and will be given again from release 2.0's release
-run.
+Release 2.0 is signed off (run r20, commit 961609f). Its top is laid out
+again on release 1.2's tile, and its pins, outline, tile, abstracts of the
+tile and grid are release 1.2's. ``make handoff`` delivers it, with both
+levels' spare lists. The figures above are release 1.1's unless this
+section gives others. What changes for you:
+
+* The clock reaches the top's registers later: 416.4 to 476.4 ps at SS
+  (release 1.1 335.0 to 388.6 ps), the tile clock pins at 260.1 to
+  269.5 ps (188.9 to 200.4 ps). The top's timing models carry these
+  latencies. The ``clk`` port drives one buffer input 2.2 um away, and no
+  wire beyond it.
+* No clock wire of the top crosses a tile, and no clock wire runs above M5,
+  so chip routing over the unit on M6 and M7 meets none of its clock.
+* ``MODE.clock_gate_force`` behaves as in release 1.2. Idle power at TT is
+  3.3 mW of standard cells and 1.0 mW of SRAMs with the bit clear, and
+  64.8 mW and 25.2 mW with it set; 148.5 mW and 25.4 mW at full load (r20
+  power report; SRAM figures are model estimates).
+* The top's hold margin at FF is +2.4 ps by sign-off (release 1.1
+  +8.2 ps), setup at SS +35.7 ps, port skew 32.3 ps against 44.5 ps, and
+  static IR drop 1.39% (VDD) and 1.24% (VSS) at the top.
+* Spares: 208 in the tile and 546 at the top, placed with the design, as
+  in release 1.2 (see *Hand-off views*).
 
 Release 1.2
 -----------

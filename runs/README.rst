@@ -369,3 +369,23 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 7,444.5 and 8 SRAMs, 8 tiles
      - 49,053
+   * - `r20 <r20-release-2.0.rst>`_
+     - rsu_tile
+     - release 2.0 sign-off run from a fresh clone of 961609f, whole sign-off with --release (SIGNOFF PASS, 29 checks)
+     - +17.2
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - 0
+     - 2,849
+     - 20,659
+   * - `r20 <r20-release-2.0.rst>`_
+     - colugo_rsu
+     - release 2.0 sign-off run, whole sign-off with --release (SIGNOFF PASS, 30 checks)
+     - +35.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,444 and 8 SRAMs, 8 tiles
+     - 49,053
