@@ -8,10 +8,17 @@ every check of the project's own passed::
 
     signoff-all: release 2.0, every level has SIGNOFF PASS at the release bars and every own check passed
 
-The layouts are those of r19 to the byte: tile final DEF
+The layouts are those of r19 to the byte (pictures: r19's top, and
+r17's tile, which is release 2.0's tile too): tile final DEF
 ``a9830e2fc6fff203d4bdb7d490667166`` (release 1.2's tile, rebuilt from
 release 1.1's tile ``05cdbc09...`` by its spare stage) and top
-``0d9288191f424518c30cf5d3ddf4fd27`` (r19, run 13). The picture is r19's.
+``0d9288191f424518c30cf5d3ddf4fd27`` (r19, run 13).
+
+.. image:: pictures/r19-top-routed.png
+   :width: 500
+
+.. image:: pictures/r17-tile-eco.png
+   :width: 160
 
 Sign-off
 --------
@@ -133,6 +140,76 @@ Against releases 1.1 and 1.2
      - 26 of 30, 19 of 20
      - 25 of 30, 18 of 20
      - 26 of 30, 19 of 20
+
+.. list-table:: Top cells by purpose and wire (routed top; ``make cell-breakdown``, sign-off's figures)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (r16)
+     - Release 1.2 (r18)
+     - Release 2.0 (r20)
+   * - Cells (no fill, taps or decaps) / cell area (um2)
+     - 49,966 / 7,363.2
+     - 50,520 / 7,425.8
+     - 49,053 / 7,444.5
+   * - Clock tree
+     - 713
+     - 713
+     - 800 (delay and tap buffers among them)
+   * - Hold buffers (on input port paths)
+     - 6,505 (2,677)
+     - 6,505 (2,677)
+     - 4,108 (2,264)
+   * - Electrical repair / setup repair / port buffers
+     - 13,226 / 4,450 / 2,102
+     - the same
+     - 13,563 / 5,831 / 2,101
+   * - Spares and their tie cells
+     - none
+     - 546, patched in
+     - 546, placed with the design
+   * - Wire (mm), of it M6 / M7
+     - 698
+     - 698
+     - 691.4, 107.8 / 71.7
+   * - Clock wire over the tiles on M6 / M7
+     - 935.7 / 60.4 um
+     - the same
+     - 0 / 0 um
+
+.. list-table:: Sign-off slack of the top in every mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +35.7
+     - +146.8
+     - +194.5
+     - +7.5
+     - +3.3
+     - +2.4
+   * - shift
+     - +446.8
+     - +593.4
+     - +674.8
+     - +7.5
+     - +3.3
+     - +2.4
+
+The worst setup path at SS runs from ``operand_desc[17]`` into
+``u_staging.operand_ready_q``, the same class of path as release 1.1's;
+the force register took the operand pins' path to the SRAM enables out of
+the worst paths. The worst hold path at FF runs from
+``u_staging.beat_active_q[8]`` to ``u_staging.u_spill_list.entry_row``.
+Flat timing sets the same figures in func at SS (+18.3 ps) and FF
+(+2.4 ps), and the tile's sign-off gives +17.2 ps and +7.4 ps.
 
 The top's hold margin is thinner than release 1.1's (+2.4 against
 +8.2 ps at FF), because hold repair no longer pads ends that meet its
