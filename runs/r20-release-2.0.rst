@@ -56,9 +56,12 @@ tests/mutants/README.rst); 14 and 20 invert a clock gate's test enable and
 only add clock edges, which the gate edge checks and the SRAM pin check of
 tests/mutants and tests/unit/spad catch.
 
-The run held each level's figures to runs/signoff.csv, which holds release
-1.2's record, and every one came within 2%. ``make record`` was not run for
-release 2.0.
+The run held each level's figures to runs/signoff.csv, which then held
+release 1.2's record, and every one came within 2%. ``make record`` ran
+afterwards in the same clone on the same build (02:39 to 03:40, 10 threads,
+SIGNOFF PASS for both levels in record mode), and runs/signoff.csv now
+holds release 2.0's figures, which equal r20's (top setup 0.035726 ns,
+hold 0.002353 ns, 23,761 cells after synthesis, 235.893 mW).
 
 Own checks
 ----------
@@ -219,8 +222,8 @@ buffers and taps. IR drop at the top rose by 0.08 points.
 Not done
 --------
 
-- ``make record`` for release 2.0; the run was held to release 1.2's
-  record.
+- A release run held to release 2.0's own record: r20 came before
+  ``make record``, whose figures equal r20's.
 - The SRAM clock lead against the bank's own launching registers (review
   row 43): hold into the SRAMs is +8.1 ps at FF by the flow.
 - No release tag is set by this record.

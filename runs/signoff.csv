@@ -7,19 +7,19 @@ colugo_rsu,bench_latency_cycles,26
 colugo_rsu,bench_load_end_ns,2356.7
 colugo_rsu,bench_load_start_ns,566.3
 colugo_rsu,bench_warp_interval,2
-colugo_rsu,cell_area_um2,7425.75
+colugo_rsu,cell_area_um2,7444.48
 colugo_rsu,core_area_um2,99104.6
 colugo_rsu,die_area_um2,101871
 colugo_rsu,excepted_endpoints,140
 colugo_rsu,exceptions,15
-colugo_rsu,hold_slack_ns,0.008234
+colugo_rsu,hold_slack_ns,0.002353
 colugo_rsu,max_delays_ns,0.889
 colugo_rsu,period_ns,0.889
-colugo_rsu,power_mw,234.697
-colugo_rsu,setup_slack_ns,0.030101
-colugo_rsu,synth_cells,23649
-colugo_rsu,timed_endpoints,49308
-colugo_rsu,wire_length_um,698946
+colugo_rsu,power_mw,235.893
+colugo_rsu,setup_slack_ns,0.035726
+colugo_rsu,synth_cells,23761
+colugo_rsu,timed_endpoints,49340
+colugo_rsu,wire_length_um,691425
 rsu_tile,bench_load_end_ns,2202.8
 rsu_tile,bench_load_start_ns,84.5
 rsu_tile,cell_area_um2,2848.92
