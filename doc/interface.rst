@@ -53,6 +53,9 @@ The two clocks are asynchronous to each other. Timing is met at SS (0.63 V,
 100 C) for setup and at SS and FF for hold. There are two modes: ``func``,
 and ``shift`` with ``scan_en`` at 1 and both clocks at 200 MHz.
 
+``ring_clk`` may stop outside a reset. The core keeps working, and the ring
+resumes with its clock.
+
 Top-level ports
 ---------------
 
@@ -328,17 +331,17 @@ next value is computed in each cycle from ``operand_valid`` and
 
 The terms are:
 
-* ``slot_free_next`` is 1 when a warp register is free, or its warp issues
-  its last beat at this edge or at the next one. The next edge counts only
+* ``slot_free_next`` is 1 when a warp register is free, or its warp's last
+  beat leaves it at this edge or at the next one. The next edge counts only
   if it is a working edge, which the unit knows from ``result_ready`` at the
   pin, because the ready copies sample it at this edge.
 * ``fill_hold`` holds a fill behind an older spill or flush of its entry
   (see `Fill after a spill`_).
 * ``chain_hold`` holds a warp (not a flush) behind an older warp of the same
-  chain that would still be in its warp register after the next edge
-  without having issued its first beat or, where the presented warp has
-  first = 0 and the older one is an f32 add, min or max pass, its last
-  beat. Such a warp would otherwise wait in its warp register, and that
+  chain whose first beat would not have left its warp register by the next
+  edge. Where the presented warp has first = 0 and the older one is an f32
+  add, min or max pass, the rule applies to the older warp's last beat
+  instead. Such a warp would otherwise wait in its warp register, and that
   wait would add to its latency from the transfer.
 
 The 355 ps input budget leaves about 500 ps for the entry comparison of
@@ -532,8 +535,9 @@ start of the beat. The carries of a pass are:
 
 * C(0) is the chain context for first = 0, and empty for first = 1.
 * C(1) is C(0) ⊕ total(0). For first = 1 this is total(0) itself.
-* The pass total is C(1) ⊕ total(1). It is the chain's new context, and it
-  equals the value and empty flag of result lane 31 bit for bit.
+* The pass total is C(1) ⊕ total(1), and it is the chain's new context. For
+  a reduce or an inclusive scan it equals the value and empty flag of result
+  lane 31 bit for bit.
 
 The RTL is written for LANES_PER_TILE = 2 only, and is not built at 1. The
 model also supports LANES_PER_TILE = 1, at which a warp has four 8-lane
@@ -743,7 +747,9 @@ Issue rules
 The operand staging holds two warp registers and keeps their transfer
 order. Each warp spends one cycle in a read stage after its transfer, in
 which a fill reads all eight banks (edge A+1), and then issues as two beats,
-lanes 0 to 15 first. Beat 0 enters the tiles at A+2 at the earliest.
+lanes 0 to 15 first. Beat 0 enters the tiles at A+2 at the earliest. A beat
+leaves its warp register for the staging's beat register at the working
+edge before the one at which it enters the tiles.
 
 A beat is issued only in a working cycle, at most one beat per cycle, and
 the older warp goes first when both warps may issue. A beat updates its
@@ -891,21 +897,26 @@ wrapper checks.
 Fill after a spill
 ~~~~~~~~~~~~~~~~~~
 
-The staging keeps a list of every spill and flush from its transfer until
-its bank write, at most 13 of them (11 last beats between the staging and
-the tile outputs, because R5 keeps them two working cycles apart, and two in
-the warp registers). ``fill_hold`` is 1 while the presented warp is a fill
-(and not a flush) whose ``entry`` matches an entry on that list that is not
-written at the current edge. ``operand_ready`` stays 0 while it is 1. A fill
-is therefore transferred no earlier than the edge after the bank write of
-every older spill or flush of its entry, its read comes one edge later
-still, and it always sees every earlier write. Its latency from the
-transfer is unchanged, and no stall can move the write past the read.
+The staging keeps a list of the spills and flushes in flight, at most 13 of
+them (11 last beats between the staging's beat register and the tile
+outputs, because R5 keeps them two working cycles apart, and two in the warp
+registers). A spill or flush joins the list at its transfer. It leaves the
+list at the edge I+20 of its last beat, also where a read then holds its
+bank write for a cycle. ``fill_hold`` is 1 while the presented warp is a
+fill (and not a flush) whose ``entry`` matches an entry on that list that
+does not leave it at the current edge. ``operand_ready`` stays 0 while it
+is 1. A fill is therefore transferred no earlier than the edge after I+20 of
+the last beat of every older spill or flush of its entry, and its read comes
+one edge later still. A held bank write is made at the edge after I+20,
+before that read, so the fill always sees every earlier write. Its latency
+from the transfer is unchanged, and no stall can move the write past the
+read.
 
 Without stalls, and with the spill's beats in the tiles at A+2 and A+3, the
-bank write is at A+23. A fill transferred 24 or more cycles after the spill
-or flush of its entry is therefore never held, and one presented sooner is
-held until then. The hold is longest for a fill presented right behind the
+spill leaves the list at A+23, the edge of its bank write unless a read
+holds it. A fill transferred 24 or more cycles after the spill or flush of
+its entry is therefore never held, and one presented sooner is held until
+then. The hold is longest for a fill presented right behind the
 spill: its transfer moves from A+2 to A+24, 22 cycles later. Each stall
 cycle and each working cycle by which the issue rules delay the spill's last
 beat add one cycle. With ``chain_hold`` the issue rules delay a last beat by
@@ -1021,7 +1032,8 @@ never more than the limit of 28.
    * - Transfer into the warp register
      - 1
      - A
-   * - Read stage (a fill reads the banks, other warps wait)
+   * - Read stage, beat 0 into the staging's beat register (a fill reads
+       the banks)
      - 1
      - A+1
    * - Beat 0 into the tile input register
@@ -1047,17 +1059,19 @@ never more than the limit of 28.
      -
 
 These are the earliest edges, which a warp reaches when the issue rules
-do not delay its beats. Each working cycle that a beat waits for an issue
-rule adds one cycle. With ``chain_hold`` at the port the wait of a warp is
-at most four cycles, so without stalls the latency is at most 28 cycles.
+do not delay its beats. An f32 add, min or max pass with first = 0 takes 25
+cycles even alone, because R3 holds its beat 1 two working cycles behind its
+beat 0. Each working cycle that a beat waits for an issue rule adds one
+cycle. With ``chain_hold`` at the port the wait of a warp is at most four
+cycles, so without stalls the latency is at most 28 cycles.
 That bound was worked through the rules by hand, not proven. The common
 delays are:
 
 * A pass behind an older pass of the same chain is transferred as the
-  older pass issues its first beat, or its last beat where the newer pass
-  has first = 0 and the older one is an f32 add, min or max pass
-  (``chain_hold``). R2 and R3 then keep it in its warp register for one or
-  two more working cycles, for 25 or 26 cycles.
+  older pass's first beat leaves its warp register, or its last beat where
+  the newer pass has first = 0 and the older one is an f32 add, min or max
+  pass (``chain_hold``). R2 and R3 then keep it in its warp register for
+  one or two more working cycles, for 25 or 26 cycles.
 * A warp right behind a delayed warp issues its last beat after that warp's
   last beat (R1), and a spill right behind another spill waits one more
   working cycle (R5).
@@ -1065,8 +1079,9 @@ delays are:
 The longest latency measured by ``test=workload`` was 26 cycles. Without
 ``chain_hold`` a warp of a lone FP32 chain waited up to six cycles in its
 warp register and reached 30. A node must not grow to four stages, which
-would add six cycles. The latency from the transfer is the same for a fill,
-a held fill (the hold comes before the transfer) and every format.
+would add six cycles. Apart from the f32 pass with first = 0 above, the
+latency from the transfer is the same for every format and function, and for
+a fill and a held fill (the hold comes before the transfer).
 
 Clock gating
 ------------
@@ -1342,7 +1357,9 @@ same ``clk`` cycle, while two reads may come from different snapshots.
 The value that a read returns is the core state at a ``clk`` edge no more
 than 12 ``ring_clk`` cycles plus 9 ``clk`` cycles (56 ns in ``func``) before
 edge R. This bound includes one cycle of metastability in every
-synchronizer. A simulation without a metastability model stays within 9
+synchronizer. A stop of ``ring_clk`` counts in it as one long ``ring_clk``
+cycle, so a read soon after the clock returns can carry core state from
+before the stop. A simulation without a metastability model stays within 9
 ``ring_clk`` cycles plus 7 ``clk`` cycles (42.2 ns).
 
 ``STATUS.core_in_reset`` is the state of the core reset at a ``clk`` edge no
@@ -1624,10 +1641,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - Fill after a spill or flush of the same entry
-     - The fill is held before its transfer until the write is done, and it
-       reads the new word. Without stalls a fill transferred 24 or more
-       cycles after the spill is never held, and none is transferred later
-       than 28 cycles after it (see `Fill after a spill`_).
+     - The fill is held before its transfer until the spill or flush leaves
+       the list of spills in flight, and it reads the new word. Without
+       stalls a fill transferred 24 or more cycles after the spill is never
+       held, and none is transferred later than 28 cycles after it (see
+       `Fill after a spill`_).
    * - Fill and spill of one entry in one pass
      - The fill reads the old word at A+1, and the spill writes the new one
        at A+23 or later.
@@ -1657,8 +1675,8 @@ Where requests meet
        ``clock_gate_force`` never changes a result.
    * - A ring read of ``STATUS`` or ``WARP_COUNT`` during traffic
      - The fields come from one ``clk`` cycle no more than 56 ns before the
-       read (see `Core fields and snapshots`_), so the order against
-       transfers is free within that bound.
+       read while ``ring_clk`` runs (see `Core fields and snapshots`_), so
+       the order against transfers is free within that bound.
    * - A ``STATUS`` clear and a reserved code in one cycle
      - The bit stays set.
    * - ``operand_ready`` and ``stall``
