@@ -8,38 +8,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
-# Hold the scan enable high at its loads, so that every scan flop shifts from its scan input. The walk below
-# follows scan_en through its buffers and inverters into the tiles and leaves out the clock gates' test
-# enables: a timer that holds a clock gate's test enable at 1 passes no clock edge through the gate and leaves
-# the gated flops untimed. The port then reaches only those test enables, which are timed from it.
-set scan_enable_loads [dict create 0 {} 1 {}]
-set scan_enable_nets [list [get_nets scan_en] 1]
-while {[llength $scan_enable_nets]} {
-    set next_nets {}
-    foreach {net value} $scan_enable_nets {
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            if {[get_property $pin is_hierarchical]} {
-                lappend next_nets [get_nets [get_full_name $pin]] $value
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            switch -glob [get_property $cell ref_name] {
-                BUF* { lappend next_nets $output $value }
-                INV* { lappend next_nets $output [expr {!$value}] }
-                ICG* {}
-                default { dict lappend scan_enable_loads $value $pin }
-            }
-        }
-    }
-    set scan_enable_nets $next_nets
-}
-foreach value {0 1} {
-    if {[llength [dict get $scan_enable_loads $value]]} {
-        # Hold this share of the scan enable's loads at the value that scan_en at 1 gives them
-        set_case_analysis $value [dict get $scan_enable_loads $value]
-    }
-}
+# Scan enable
+# Nothing is held in this mode. scan_en is timed from its port to every load, the scan flops' enables, the
+# clock gates' test enables, the scan output gates and the reset synchronizers' gating, so that it settles
+# within the shift cycle wherever it goes. Each scan flop is timed from both its data and its scan input.
 
 # Endpoints left unconstrained in this mode
 #   unconstrained operand_desc\[(2[1-9]|3[01])\]: descriptor bits 31 to 21 are reserved and read by no logic
@@ -82,6 +54,14 @@ set_input_delay {*}$ring_outside -max 2000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan_en also reaches chain 19 and the ring's registers, so it is given against ring_clk as well, and each
+# domain's loads are timed against their own clock. The shift cycle bounds its paths between the clocks in
+# place of the crossings' one core period, because scan_en changes once in a shift cycle.
+set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Reset pins, each clocked by its own domain so that every input is clocked. The arrival is 0 and not
 # counted from the tree, because the bound below ignores clock latency and would otherwise start late.

@@ -5,38 +5,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan enable high at its loads, so that every scan flop shifts from its scan input. The walk below
-# follows scan_en through its buffers and inverters into the tiles and leaves out the clock gates' test
-# enables: a timer that holds a clock gate's test enable at 1 passes no clock edge through the gate and leaves
-# the gated flops untimed. The port then reaches only those test enables, which are timed from it.
-set scan_enable_loads [dict create 0 {} 1 {}]
-set scan_enable_nets [list [get_nets scan_en] 1]
-while {[llength $scan_enable_nets]} {
-    set next_nets {}
-    foreach {net value} $scan_enable_nets {
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            if {[get_property $pin is_hierarchical]} {
-                lappend next_nets [get_nets [get_full_name $pin]] $value
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            switch -glob [get_property $cell ref_name] {
-                BUF* { lappend next_nets $output $value }
-                INV* { lappend next_nets $output [expr {!$value}] }
-                ICG* {}
-                default { dict lappend scan_enable_loads $value $pin }
-            }
-        }
-    }
-    set scan_enable_nets $next_nets
-}
-foreach value {0 1} {
-    if {[llength [dict get $scan_enable_loads $value]]} {
-        # Hold this share of the scan enable's loads at the value that scan_en at 1 gives them
-        set_case_analysis $value [dict get $scan_enable_loads $value]
-    }
-}
+# Scan enable
+# Nothing is held in this mode. scan_en is timed from its port to every load, the scan flops' enables, the
+# clock gates' test enables, the scan output gates and the reset synchronizers' gating, so that it settles
+# within the shift cycle wherever it goes. Each scan flop is timed from both its data and its scan input.
 
 # Endpoints left unconstrained in this mode
 

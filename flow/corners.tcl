@@ -26,10 +26,11 @@ proc read_tree_constraints {} {
 
 # Free the scan enable for repair, so that the scan inputs get hold repair in the same session as the data
 # inputs. With scan_en held at 0 the scan inputs are not timed, and with it held at 1 the timer passes no
-# edge through a clock gate. The enable itself is constant in both modes, so its hold is left out. Its
-# setup only counts in shift, where it has the 5 ns cycle less its 2 ns input delay. Here it is bound by
-# scan_enable_max_delay from the port, counted with the functional input delay, so that repair gives it a
-# tree; left unbound, slew repair alone built a chain of 60 buffers that took 3 ns across the top.
+# edge through a clock gate. scan_en's own paths are timed in shift, against the 5 ns cycle less its 2 ns
+# input delay, to every load. Here their setup is bound more tightly by scan_enable_max_delay from the port,
+# counted with the functional input delay, so that repair gives scan_en a tree; left unbound, slew repair
+# alone built a chain of 60 buffers that took 3 ns across the top. Their hold is left out of repair, because
+# repairing it changes the routed tile that release 1.1 froze; shift timing checks it instead.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
