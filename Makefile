@@ -72,6 +72,7 @@ ci:
 ECO_BUILD ?= build/eco
 -include flow/eco/tile.mk
 -include scripts/release_checks.mk
+-include scripts/scan_enable.mk
 
 # Full build of both levels to GDS, their sign-off and the project's own checks, outside CI
 .PHONY: signoff

@@ -44,6 +44,7 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
     set row "%-6s %-6s %10s %12s %-22s %10s %12s %-22s %7s %8s"
     puts $table [format $row mode corner "setup WNS" "setup TNS" "setup fails" "hold WNS" "hold TNS" "hold fails" "time s" "peak GB"]
     set notes {}
+    set scan_rows {}
     foreach session $::env(FLAT_SESSIONS) {
         lassign [split $session /] mode corner
         set file $reports/$mode/$corner/results.txt
@@ -69,6 +70,14 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
                 lappend worst "$side [dict get $results ${side}_wns_ps] ps in $mode $corner with [fails_in_words $results $side]"
             }
         }
+        if {![dict get $results scan_enable_passed]} {
+            set passed 0
+            lappend worst "scan_en in $mode $corner: [dict get $results scan_enable_reason]"
+        }
+        lappend scan_rows [format "%-6s %-6s %6s %9s %9s %10s %10s  %s" $mode $corner \
+            [dict get $results scan_enable_loads] [dict get $results scan_enable_untimed_setup] \
+            [dict get $results scan_enable_untimed_hold] [dict get $results scan_enable_setup_ps] \
+            [dict get $results scan_enable_hold_ps] [expr {[dict get $results scan_enable_passed] ? "met" : "FAIL"}]]
         set channel [open $reports/$mode/$corner/session.log]
         set warnings [lsort -unique [regexp -all -inline {\[WARNING [A-Z]+-\d+\]} [read $channel]]]
         close $channel
@@ -78,12 +87,17 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
         }
         lappend notes [format "%-6s %-6s %s" $mode $corner $note]
     }
+    if {[llength $scan_rows] > 0} {
+        puts $table "\nscan_en from its port to every load (ps; untimed loads for setup and hold)\n"
+        puts $table [format "%-6s %-6s %6s %9s %9s %10s %10s  %s" mode corner loads "untimed S" "untimed H" setup hold verdict]
+        puts $table [join $scan_rows \n]
+    }
     if {[llength $notes] > 0} {
         puts $table "\nNotes"
         puts $table [join $notes \n]
     }
     if {$passed} {
-        puts $table "\nflat timing: PASS, every session meets setup and hold"
+        puts $table "\nflat timing: PASS, every session meets setup and hold, and scan_en is timed and met in shift"
     } else {
         puts $table "\nflat timing: FAIL, [join $worst {; }]"
     }
@@ -316,6 +330,17 @@ foreach side {setup hold} delay {max min} {
     say [format "%s WNS %.1f ps, TNS %.1f ps, %d failing (%d inside a tile, %d across, %d at the top)" \
         $side $wns $tns $violations {*}[dict values $failing]]
 }
+
+# Time scan_en to each of its loads across the hierarchy
+source scripts/scan_enable.tcl
+set scan_figures [scan_enable_report $mode $session "colugo_rsu flat, $mode mode, $corner corner"]
+lassign [scan_enable_verdict $mode $scan_figures] scan_passed scan_reason
+dict for {key value} $scan_figures {
+    puts $results "scan_enable_$key $value"
+}
+puts $results "scan_enable_passed $scan_passed"
+puts $results "scan_enable_reason $scan_reason"
+say "scan enable [expr {$scan_passed ? "PASS" : "FAIL"}], $scan_reason"
 
 # Note what the timer left out, then the session's time and memory
 set notes [list "$top_missing top nets without parasitics" "$partial partly annotated" \

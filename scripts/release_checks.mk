@@ -81,6 +81,7 @@ handoff-bad:
 # Every own check of release 2.0, one after the other
 RELEASE_CHECKS = scan-shift-release-tile scan-shift-release-top stripe-check-top stripe-check-top-bad clock-wire-top \
     clock-wire-top-bad xprop-final slvt-share-release flat-skew-release power-ratio-release flat-timing-release \
+    scan-enable-tile scan-enable-tile-bad \
     cell-breakdown-release power-report-release handoff eco-tile-check eco-tile-check-bad
 release-checks:
 	@failed=""; \

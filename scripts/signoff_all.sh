@@ -84,6 +84,8 @@ step slvt-share make slvt-share-release
 step flat-skew make THREADS="$THREADS" flat-skew-release
 step power-ratio make THREADS="$THREADS" power-ratio-release
 step flat-timing make THREADS="$THREADS" flat-timing-release
+step scan-enable-tile make scan-enable-tile
+step scan-enable-tile-bad make scan-enable-tile-bad
 step cell-breakdown make cell-breakdown-release
 step power-report make THREADS="$THREADS" power-report-release
 step handoff make THREADS="$THREADS" handoff
