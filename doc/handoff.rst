@@ -126,12 +126,13 @@ no reason in the level's source constraints, given on a comment line of the
 form ``#   unconstrained PATTERN: reason``. The top's reserved descriptor
 bits ``operand_desc[31:21]`` have such a line.
 
-The ``shift`` constraints hold ``scan_en`` at 1 at its loads and not at the
-port. A timer that holds a clock gate's test enable at 1 passes no clock
-edge through the gate, so the source constraints walk ``scan_en`` through
-its buffers and inverters and leave the clock gates' test enables out. The
-delivered files carry the resulting list of pins, and the port reaches only
-the test enables, which are timed from it.
+The ``shift`` constraints hold nothing at ``scan_en``. It is timed from its
+port to every load (the scan flops' enables, the clock gates' test enables,
+the scan output gates and the reset synchronizers' gating) within the
+5 ns cycle less its 2.0 ns input delay. At the top it is given against both
+clocks, so that chain 19 and the ring's registers are timed against
+``ring_clk``. The ``shift`` timing models carry its setup and hold checks
+and its paths to the scan outputs.
 
 Before the manifest is written, each timing model's minimum period at each
 corner is compared with the period of the clock on that pin in the model's
