@@ -1,10 +1,12 @@
 # Colugo-RSU top, scan shift (ps, fF)
 
-# Both clocks at 200 MHz
+# Both clocks at 200 MHz. The tester drives ring_clk in phase with clk, so ring_clk is timed as a copy of
+# clk, and scan_en, which both domains take, reaches the ring's registers within one shift cycle as it
+# reaches the core's.
 create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_generated_clock -name ring_clk -source [get_ports clk] -divide_by 1 [get_ports ring_clk]
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
@@ -55,14 +57,6 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# scan_en also reaches chain 19 and the ring's registers, so it is given against ring_clk as well, and each
-# domain's loads are timed against their own clock. The shift cycle bounds its paths between the clocks in
-# place of the crossings' one core period, because scan_en changes once in a shift cycle.
-set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-
 # Reset pins, each clocked by its own domain so that every input is clocked. The arrival is 0 and not
 # counted from the tree, because the bound below ignores clock latency and would otherwise start late.
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -74,8 +68,9 @@ set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Mode bits reach the core through synchronizers, and status and counters return by a request and acknowledge
-# handshake, so both directions between the clocks get a bound of one core period and no hold check.
+# handshake, so both directions between the clocks' registers get a bound of one core period and no hold
+# check. scan_en, which is clocked by clk, keeps its setup and hold checks into the ring's registers.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 889 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]

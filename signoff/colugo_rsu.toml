@@ -37,13 +37,13 @@ lib = { slow = "$tile_views/rsu_tile.SS.lib", typical = "$tile_views/rsu_tile.TT
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset pin, two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "ring reset pin, two-stage synchronizer"
 
 # Crossings between the core and the ring
