@@ -129,10 +129,10 @@ bits ``operand_desc[31:21]`` have such a line.
 The ``shift`` constraints hold nothing at ``scan_en``. It is timed from its
 port to every load (the scan flops' enables, the clock gates' test enables,
 the scan output gates and the reset synchronizers' gating) within the
-5 ns cycle less its 2.0 ns input delay. At the top it is given against both
-clocks, so that chain 19 and the ring's registers are timed against
-``ring_clk``. The ``shift`` timing models carry its setup and hold checks
-and its paths to the scan outputs.
+5 ns cycle less its 2.0 ns input delay. At the top, ``ring_clk`` is timed
+in ``shift`` as a copy of ``clk``, so that ``scan_en`` is timed into the
+ring's registers and chain 19 in the same cycle. The ``shift`` timing models
+carry its setup and hold checks and its paths to the scan outputs.
 
 Before the manifest is written, each timing model's minimum period at each
 corner is compared with the period of the clock on that pin in the model's

@@ -213,13 +213,13 @@ and the chain ends beside its scan output, so the order of the top's flops
 differs from release 1.0's. Take the chain order from the delivered netlist
 of the build that you receive.
 
-In ``shift``, change ``scan_en`` no earlier than a clock edge and let it
-settle at the pin within 2.0 ns after the edge, so at least 3.0 ns before
-the next edge at 200 MHz. The edge is counted at the mean clock arrival of
-the registers, as for every port budget. ``scan_en`` enters both clock
-domains, so the window holds for the edges of ``clk`` and of ``ring_clk``.
-With both clocks in phase, as a tester runs them, one window serves both.
-The unit leaves margin on it. At SS, flat across both levels, ``scan_en``
+In ``shift``, run ``ring_clk`` in phase with ``clk``. The shift
+constraints time ``ring_clk`` as a copy of ``clk``, because ``scan_en``
+enters both clock domains. Change ``scan_en`` no earlier than a ``clk``
+edge and let it settle at the pin within 2.0 ns after the edge, so at least
+3.0 ns before the next edge at 200 MHz. The edge is counted at the mean
+clock arrival of the registers, as for every port budget. The unit leaves
+margin on it. At SS, flat across both levels, ``scan_en``
 reaches every scan flop and clock gate with at least 1.9 ns to spare, so it
 may settle as late as 1.1 ns before the next ``clk`` edge, and each
 ``scan_out`` follows a change of ``scan_en`` within 0.35 ns. Its hold margin

@@ -49,9 +49,10 @@ Clocks and modes
      - 120 ps, 10 ps
      - Control ring and its registers
 
-The two clocks are asynchronous to each other. Timing is met at SS (0.63 V,
-100 C) for setup and at SS and FF for hold. There are two modes: ``func``,
-and ``shift`` with ``scan_en`` at 1 and both clocks at 200 MHz.
+In ``func`` the two clocks are asynchronous to each other. Timing is met
+at SS (0.63 V, 100 C) for setup and at SS and FF for hold. There are two
+modes: ``func``, and ``shift`` with ``scan_en`` at 1 and both clocks at
+200 MHz, in phase.
 
 ``ring_clk`` may stop outside a reset. The core keeps working, and the ring
 resumes with its clock.

@@ -450,11 +450,12 @@ wires, before its timing repair: an early tile pin gets a delay buffer or a
 new size of the one it has, and each SRAM tap buffer takes the size that
 brings its pin nearest the 40 ps lead.
 
-In ``shift`` both clocks run at 5 ns, and ``scan_en`` has the cycle less its
-2.0 ns input delay to every load, at the top against ``clk`` for the core's
-loads and against ``ring_clk`` for chain 19 and the ring's registers. Its
-paths to the scan outputs also have the 2.0 ns output delay to meet, which
-leaves them 1 ns. Repair bounds ``scan_en`` more tightly, to 1.9 ns from the
+In ``shift`` both clocks run at 5 ns, in phase, and the top's constraints
+time ``ring_clk`` as a copy of ``clk``. ``scan_en`` has the cycle less its
+2.0 ns input delay to every load, the ring's registers and chain 19
+included, and the paths between the two clocks' registers keep the
+crossings' bound of one core period. Its paths to the scan outputs also
+have the 2.0 ns output delay to meet, which leaves them 1 ns. Repair bounds ``scan_en`` more tightly, to 1.9 ns from the
 port at the top and 1.4 ns in the tile counted with the functional input
 delay, so that it gets a buffer tree.
 
