@@ -2,7 +2,7 @@
 # Write the main figures of both levels into runs/signoff.csv, for release runs to be held to. The tile's
 # run ends before the top's starts, because the top's power counts each tile with its own run's power.
 # RECORD_ONLY_TILE and RECORD_ONLY_TOP limit a level to the checks whose figures a change has moved, as
-# groups or checks for 'signoff run --only'; empty runs the level whole. It records release 2.0, the top on
+# groups or checks for 'signoff run --only'; empty runs the level whole. It records release 2.1, the top on
 # release 1.2's tile; releases 1.1 and 1.2 are recorded from their own commits. Commit runs/signoff.csv
 # afterwards.
 
@@ -10,7 +10,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
-RELEASE=2.0
+RELEASE=2.1
 targets=(backend-tile eco-tile place-top backend-top)
 tile_config=signoff/eco/rsu_tile.toml
 top_config=signoff/colugo_rsu.toml

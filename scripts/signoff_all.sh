@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 
-# Release 2.0: the top laid out on release 1.2's tile. Releases 1.1 and 1.2 are signed off from their own
-# commits (589f466 and f3518fa), whose RTL and scripts built them.
-RELEASE=2.0
+# Release 2.1: release 2.0's top on release 1.2's tile, with scan_en timed in shift. Releases 1.1 and 1.2
+# are signed off from their own commits (589f466 and f3518fa), whose RTL and scripts built them.
+RELEASE=2.1
 
 LOGS=build/signoff_all
 rm -rf "$LOGS"
