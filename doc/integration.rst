@@ -371,6 +371,19 @@ level and group, to ``build/own/power_report/power.txt`` and ``power.csv``.
 the routed tile by purpose, with the hold buffers by where their chains start
 and end, in ``build/own/cell_breakdown``.
 
+Release 2.1
+-----------
+
+Release 2.1 is signed off (run r21, commit 9a51088). Its layouts and
+netlists are release 2.0's, and only its ``shift`` constraints and
+``shift`` timing models change. What changes for you:
+
+* The ``shift`` constraints time ``scan_en`` to every load, and the
+  ``shift`` models of both levels carry its setup and hold checks and its
+  paths to the scan outputs (see `Scan`_).
+* In ``shift``, run ``ring_clk`` in phase with ``clk``. The top's ``shift``
+  constraints time ``ring_clk`` as a copy of ``clk``.
+
 Release 2.0
 -----------
 

@@ -389,3 +389,23 @@ derates and the 25 ps setup uncertainty in.
      - 0
      - 7,444 and 8 SRAMs, 8 tiles
      - 49,053
+   * - `r21 <r21-scan-enable-timing.rst>`_
+     - rsu_tile
+     - release 2.1 sign-off run from a fresh clone of 9a51088, scan_en timed in shift, whole sign-off with --release (SIGNOFF PASS, 29 checks; scan_en +898.6 / +26.9)
+     - +17.2
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - 0
+     - 2,849
+     - 20,659
+   * - `r21 <r21-scan-enable-timing.rst>`_
+     - colugo_rsu
+     - release 2.1 sign-off run, whole sign-off with --release (SIGNOFF PASS, 30 checks; scan_en flat +175.8 / +54.8)
+     - +35.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,444 and 8 SRAMs, 8 tiles
+     - 49,053
